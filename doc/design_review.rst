@@ -1,0 +1,195 @@
+============================
+Crocoite-PWS design review
+============================
+
+The plan was reviewed twice against the requirements, and it was changed for
+each fault shown with a failing case (DR-1 to DR-10 from the first review, R2-1
+to R2-6 from the second). Each row names the bench run (by its ``+test``
+argument) or the record in runs/ that covers it, marked planned until it has
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A sample of magnitude 40,000 (I = Q = 28,284) rotated by 45 degrees
+       leaves the CORDIC as (40,000, 0), which does not fit the 16-bit history
+       word. For such a sample most rotation angles overflow.
+     - serious
+     - Gain removal divides by K sqrt(2), so all rotated samples fit 16 bits
+       (a 3 dB scale stated in the plan), and the one +32,768 result is
+       saturated.
+     - ``+test=fullscale``: full-scale and corner samples over the whole phase
+       circle, checked bit for bit against the model
+     - planned
+   * - DR-2
+     - Returns of magnitude 16,384 with 20 degrees of lag-one phase clip R1
+       real from the ninth term of a 16-pulse block while R1 imaginary goes on,
+       so the phase reads 27.2 degrees and the velocity 36% high. A single
+       full-scale term already reaches 2^31.
+     - serious
+     - All three products are shifted right with rounding by 7 bits
+       (log2 N_MAX + 1), so 64 full-scale terms stay below 2^31 and no sum
+       is clipped.
+     - ``+test=coherent``: full-scale coherent returns at N = 64, exact sums
+       and velocities against the model
+     - planned
+   * - DR-3
+     - After a core reset the first PRF B pass fills one map slot, and the
+       F-factor pass averages it with three slots of stale data, raising false
+       alerts. A PRF B block without a PRF A result behaves the same way.
+     - serious
+     - Each map slot has a valid bit and a beam index, cleared by ``rst_n``.
+       F words stay invalid and the tracker idle until four valid adjacent
+       beams are held, and an unpaired PRF B block is invalid.
+     - ``+test=core_reset``: ``rst_n`` in mid-dwell and the dwells after it.
+       Gate-level bench from random memory contents in sign-off.
+     - planned
+   * - DR-4
+     - A scan that reverses (beams 27, 28, 29, 30, then 29) leaves beam 29 in
+       two slots and loses beam 27, when slots are filled in arrival order.
+     - minor
+     - The slot is the beam index modulo 4.
+     - ``+test=scan_reversal``
+     - planned
+   * - DR-5
+     - An APB write is requested, ``rst_n`` pulses while it waits, the core
+       performs the write after its reset while the bridge answers with
+       ``pslverr``, and the stale acknowledge then ends the next transfer
+       early.
+     - serious
+     - ``rst_n`` enters the ``pclk`` domain through a separate reset
+       synchronizer, which clears the request at once. The bridge ends waiting
+       accesses with ``pslverr`` and raises a new request only while the
+       synchronized acknowledge is low. A write cut off by ``presetn`` is
+       applied once or not at all.
+     - ``+test=apb_resets``: each reset alone at several offsets against a
+       write, then an access in the first cycle after release
+     - planned
+   * - DR-6
+     - Taps and velocity scales written during a dwell take effect in mid-block,
+       so some pulses are notched with old taps and some with new, and the two
+       PRF passes of one dwell can use different scales.
+     - serious
+     - A parameter set is bound to a block at its start, the set bit travels
+       with each sample, and the passes use the set of their block.
+     - ``+test=params``: register writes at several points of a dwell, against
+       the model's rule for when a set takes effect
+     - planned
+   * - DR-7
+     - At ``NOTCH_TAPS = 5`` a south row of six 256x32 macros needs 3,179 um and
+       a north row with ``u_vmap`` upright 2,842 um, more than the core width
+       allows.
+     - serious
+     - Ten-macro arrangement: five macros in the south row, four in the north
+       row, and ``u_vmap`` turned R90 at the north-east corner (2,576 um).
+     - runs/ record of a floorplan at ``NOTCH_TAPS = 5`` with legal macro
+       placement, or a note there that 5 was not chosen
+     - planned
+   * - DR-8
+     - The scan flop overhead at ss is about 1.37 ns, not 0.78 ns. Two CORDIC
+       iterations per stage then need 11.2 ns against 10.1 ns, and a multiply
+       written as one expression before two registers puts 10.7 ns into one
+       stage.
+     - serious
+     - The stage budget is about 10.1 ns. Each CORDIC stage holds one
+       iteration, and each 16x16 multiply is cut inside its partial-product
+       sum (``mul_pipe``).
+     - runs/ record of placed timing at the slow corner with scan flops, clock
+       gates, OCV and uncertainty, within 5% of the period, with the worst
+       path of each unit
+     - planned
+   * - DR-9
+     - Taps and the scan swap add about two points, so the utilization that
+       sign-off measures is near 48% where the plan's count gave 46%.
+     - minor
+     - Utilization is counted as sign-off counts it, at the floorplan after
+       the scan swap and tap insertion, and the core grows to about 5.1 mm2.
+     - floorplan check in CI, which reports the starting utilization by that
+       definition
+     - planned
+   * - DR-10
+     - The unit table left out port buffers, bus repeaters and the clock tree.
+       With them four taps place about 38,900 cells, and the choice of
+       ``NOTCH_TAPS`` depends on which count is used.
+     - minor
+     - The table gains the layout's line, and ``NOTCH_TAPS`` is chosen by the
+       placed count nearest 37,000.
+     - runs/ record of the synthesis and placement counts for 3, 4 and 5 taps
+     - planned
+   * - R2-1
+     - With N = 64 and four taps, a core reset during pulse 30 of a PRF A block
+       while the front end runs on makes the next pulse (index 31) look like a
+       new block, whose result is wrong but marked valid. A lost pulse has the
+       same effect.
+     - serious
+     - A block starts only at index 0 and continues only with consecutive
+       indices of 256 gates. After a break the stream is discarded until the
+       next index 0, and a PRF B block pairs only with a completed PRF A
+       block of its beam.
+     - ``+test=core_reset`` and ``+test=framing`` (short, long, missing and
+       repeated pulses, PRF and beam changes)
+     - planned
+   * - R2-2
+     - In the plan a core reset changed ``pready`` and ``pslverr``
+       asynchronously to ``pclk``, so the master could see them change
+       between its clock edges.
+     - serious
+     - Only the bridge's request flop is cleared asynchronously. The core reset
+       passes two more ``pclk`` flops before it ends an access, ``pready`` and
+       ``pslverr`` are registered, and the acknowledge synchronizer is cleared
+       synchronously.
+     - ``+test=apb_resets``, and the clock-domain crossing check of sign-off
+     - planned
+   * - R2-3
+     - A parameter set could be rewritten while the dwell-end and F-factor
+       passes of the previous block still used it.
+     - serious
+     - After a switch ``SHADOW_BUSY`` is set, and writes to the shadow set are
+       refused with ``pslverr`` until no sample or pass uses it. STATUS shows
+       the bit.
+     - ``+test=params``
+     - planned
+   * - R2-4
+     - I = Q = -32,768 rotated by +135 degrees gives +32,768 after gain
+       removal, which wraps to -32,768 in 16 bits and flips the sign.
+     - serious
+     - One extra integer bit is kept through gain removal, and the result is
+       saturated to 16 bits in the RTL and the model.
+     - ``+test=fullscale``
+     - planned
+   * - R2-5
+     - With two sets chosen by a select bit, updating one parameter could bring
+       back old values of the others, and a block could start after two of four
+       tap writes.
+     - serious
+     - Writing COMMIT arms the switch for the next block start, and after each
+       switch the active set is copied into the shadow set before it takes
+       writes again.
+     - ``+test=params``
+     - planned
+   * - R2-6
+     - The velocity map had no place for the validity of a gate, so invalid
+       gates could enter the gradient and raise alerts.
+     - serious
+     - 0x8000 is the invalid velocity and valid ones are clamped to -32,767 ..
+       32,767. Gradients that touch an invalid gate are left out, ``min_beams``
+       sets how many valid gradients a gate needs, and an F word is valid only
+       when every gate of its window is.
+     - ``+test=invalid_gates``
+     - planned
+
+The first review also worked through the following and found them sound:
+history rotation and read-modify-write addresses, one read and one write per
+memory per cycle, the two-cycle read on both kits, the dwell-end pass against
+the history fill, alert back-pressure without deadlock, the 260-cycle
+throughput, macro areas, the four-tap rows and channel, routing capacity in the
+strips, gaps and bus corridor, edge pin counts, bus and read-path budgets, the
+crossing bound, hold margins and the IR budget.

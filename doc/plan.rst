@@ -1,0 +1,699 @@
+==========================
+Crocoite-PWS block plan
+==========================
+
+Crocoite-PWS is the predictive windshear detector of the airborne weather
+radar processor. It takes the front end's I/Q samples, one range gate per
+clock, removes the main-beam ground clutter, estimates the radial wind velocity
+of each gate over a dual-PRF dwell, and computes the F-factor hazard index
+along the flight track from four adjacent beams. It reports per-gate F-factors
+and sector alerts on a valid/ready stream. The 137-bit reflectivity-map bus of
+the radar also passes through the block in two register stages.
+
+The block is one flat level, ``crocoite_pws``, on sky130 high-density cells
+(``sky130_fd_sc_hd``) with OpenRAM SRAM macros. The core clock is 80 MHz at the
+ss corner (1.60 V, 100 C). The number of notch taps, ``NOTCH_TAPS``, is a
+parameter of the top (3 to 5, planned 4). At 4 taps the block holds nine macros,
+and the specification estimates about 37,000 placed cells. The same RTL is
+synthesized for IHP SG13G2 as a reference. The ports, registers and their timing
+are specified in the interface specification, which this plan does not repeat.
+
+Dwell structure
+===============
+
+A dwell is one beam azimuth. It consists of a block of N pulses at PRF A
+followed by a block of N pulses at PRF B of the same beam, where N is the
+``n_pulses`` parameter (``NOTCH_TAPS + 2`` to 64). Each pulse has 256
+range gates. The front end sends a pulse as a burst of 256 samples, the first
+marked by ``smp_first`` and carrying a tag with the pulse index within its
+block, the PRF and the beam index.
+
+A block starts only with pulse index 0 and continues with consecutive indices,
+one PRF and one beam. Any break in this order (a short or long pulse, a missing
+or repeated index, a change of PRF or beam) aborts the block, and samples are
+then discarded until the next pulse with index 0. An aborted block produces no
+output, and the next block overwrites whatever it left in the memories.
+
+Within a block the first ``NOTCH_TAPS - 1`` pulses only fill the notch history.
+The power sum starts with pulse ``NOTCH_TAPS - 1`` and the lag-one sum with the
+pulse after it. For example, with N = 32 and four taps, pulses 0 to 2 fill the
+history, R0 sums 29 pulses (3 to 31) and R1 sums 28 pulses (4 to 31). The last
+gate of pulse N - 1 closes the block and starts the dwell-end pass over all 256
+gates.
+
+A PRF B block is unfolded against the PRF A result only if the last PRF A block
+completed normally and had the same beam. Otherwise all gates of the PRF B
+result are invalid. The dwell-end pass of a PRF B block writes the beam's slot
+of the velocity map (the beam index modulo 4) and then starts the F-factor pass,
+which reads all four slots.
+
+Processing units
+================
+
+The datapath does not stall inside a pulse. Each stage carries a valid bit, and
+a gap in the sample stream travels down the pipeline as a bubble. Back-pressure
+is applied only between pulses (see `Memories and hazards`_). With the source
+always valid and ``alert_ready`` high, a pulse takes exactly 256 cycles at the
+input, so a pulse takes 3.2 us of each pulse interval.
+
+.. list-table:: Units, in data-flow order
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - Unit
+     - Computes
+     - Memories
+     - Cells (plan estimate)
+   * - ``stream_in``
+     - Takes samples and tags, checks the framing, binds a parameter set to
+       each block, applies back-pressure between pulses
+     -
+     - 800
+   * - ``clutter_predictor``
+     - Predicted clutter phase of each sample, from ground speed, tilt,
+       azimuth, the depression curve at the gate and the bias table
+     - bias table in registers
+     - 4,500
+   * - ``cordic_rotate``
+     - Derotates the sample by the predicted phase
+     -
+     - 4,500
+   * - ``notch_filter``
+     - Slow-time FIR with ``NOTCH_TAPS`` real taps, forwards y(n) and y(n-1)
+     - ``u_hist0`` .. ``u_hist{T-2}``, ``u_prev``
+     - 8,500
+   * - ``pulse_pair``
+     - R0 and R1 per gate by read-modify-write
+     - ``u_pp_r0``, ``u_pp_r1re``, ``u_pp_r1im``
+     - 6,500
+   * - ``dwell_end`` with ``cordic_vector``
+     - Phase and magnitude of R1, power and coherence checks, dual-PRF
+       unfolding, velocity map writes
+     - ``u_prfa``, writes ``u_vmap``
+     - 7,000
+   * - ``ffactor``
+     - Range gradient of velocity over four beams, windowed F-factor, hazard
+       flags
+     - reads ``u_vmap``
+     - 2,500
+   * - ``alert_tracker``
+     - Sector alerts across scans with raise and clear counts
+     -
+     - 500
+   * - ``alert_out``
+     - Output FIFO of four words
+     -
+     - 800
+   * - ``apb_bridge``, ``registers``
+     - APB slave, clock-domain handshake, both parameter sets
+     -
+     - 2,000
+   * - ``refl_pipe``
+     - Two register stages of the reflectivity bus
+     -
+     - 420
+   * - added by the layout
+     - Port buffers (about 460), bus repeaters (137 or more), clock tree
+       (about 400)
+     -
+     - 1,000
+
+stream_in
+---------
+
+``stream_in`` registers each accepted sample together with its control word
+(``ctrl_t``: valid, set, PRF, beam, pulse, gate, last, pair). It counts gates
+from ``smp_first``, checks the pulse against the open block and passes it on
+only when it belongs to it. At the first sample of pulse 0 it binds the
+parameter set and N for the whole block. It also keeps a 7-bit timer per
+parameter set, reloaded with 96 (``PIPE_HOLD``) whenever a sample of that set
+leaves, which tells the registers whether a set is still in use by the
+sample pipeline. ``PIPE_HOLD`` must exceed the latency from ``stream_in`` to the
+last parameter use in ``pulse_pair``, which is checked against the latency
+table below.
+
+Clutter prediction and derotation
+---------------------------------
+
+``clutter_predictor`` computes the clutter phase that the main beam has reached
+at pulse p and gate g. The platform velocity along the beam is
+``ground_speed * tilt_cos * cos(azimuth)``. The cosine comes from a 17-entry
+table over a quarter circle (``round(32768 cos(k pi / 32))``), interpolated in
+four steps, and the top two bits of the beam index select the quadrant, so the
+256 beam indices cover the full circle. The depression curve is a
+16-point table over range, interpolated linearly in 16 steps. The product is
+scaled to phase per pulse by ``phase_scale_a`` or ``phase_scale_b``, the
+antenna-pattern bias of the beam group (``bias[beam >> 2]``) is added, and the
+result is multiplied by the pulse index. Every product uses ``mul_pipe`` (two
+stages, cut inside the partial-product sum), and the sample waits beside the
+chain.
+
+``cordic_rotate`` rotates the sample by minus the predicted phase. It follows
+"YAC - Yet Another CORDIC Core", VHDL implementation, in three parts: the
+quadrant pre-rotation of the initialisation step brings the angle into +/-45
+degrees by an exact multiple of 90 degrees, sixteen unrolled stages perform the
+rotation step with one iteration each, and the gain-removal step is a
+shift-add constant multiply. Unlike the reference, our gain removal divides by
+``K * sqrt(2)`` instead of K, for the reason given under `Arithmetic formats`_.
+
+Notch and pulse pair
+--------------------
+
+``notch_filter`` computes ``y(n) = sum tap[k] x(n-k)`` for k = 0 to
+``NOTCH_TAPS - 1``, on I and Q separately, with Q1.15 taps. The history of the
+last ``NOTCH_TAPS - 1`` pulses is in as many memories. Pulse n overwrites memory
+``n mod (NOTCH_TAPS - 1)``, which held the oldest sample, after reading it. The
+read data is not rotated between memories. The taps are rotated instead, so
+memory m is weighted by ``tap[(n - m) mod (NOTCH_TAPS - 1)]``, with 0 standing
+for ``NOTCH_TAPS - 1``. y(n) is written to ``u_prev`` and leaves together with
+y(n-1) read from it. The reset taps (16384, -16384) form a two-pulse canceller.
+
+``pulse_pair`` forms ``|y|^2`` and ``y(n) conj(y(n-1))`` in two-stage
+multipliers while it reads the old sums of the gate, adds and writes them back.
+After the writes of the block's last sample are issued it signals the pass
+start to ``dwell_end``. ``dwell_end`` reads the same three memories through a
+read multiplexer in ``pulse_pair``, in which the read of ``pulse_pair`` wins.
+
+Dwell end
+---------
+
+A dwell-end pass reads R0, R1re and R1im of one gate per clock. It normalizes
+R1 by the common count of redundant sign bits of its two parts, keeps 20 bits,
+and applies the same shift to R0. ``cordic_vector`` then drives the imaginary
+part to zero in sixteen unrolled iterations and returns the phase and the
+magnitude times the CORDIC gain. Its initialisation step negates a vector in
+the left half-plane and starts the phase at half a cycle, as in the
+initialisation step of "YAC - Yet Another CORDIC Core", VHDL implementation. A
+gate is valid when R0 reaches ``pmin`` and the magnitude reaches ``coh_k``
+times the normalized R0.
+
+A PRF A pass stores the phase and validity of each gate in ``u_prfa``. A PRF B
+pass reads them back, forms the PRF B velocity and the extended estimate from
+the phase difference, and picks the fold number k (-4 to 3) that brings the PRF
+B velocity closest to the extended one. The result goes into the beam's slot of
+``u_vmap``. When the last gate is written, the slot's valid bit and beam index
+are set and the F-factor pass starts.
+
+F-factor, tracker and output
+----------------------------
+
+``ffactor`` reads both map words of each gate (slots 0 and 1 at address g, slots
+2 and 3 at address 256 + g), forms the velocity difference between adjacent
+gates in each slot where both are valid, averages the valid differences over the
+beams, sums the averages over a sliding window of 4, 8 or 16 gates and scales
+the sum by ground speed. A window's F-factor is valid only when the four slots
+hold four adjacent beams and each gate of the window has enough valid beams
+(``min_beams``). A gate is read only when its output word has a reserved place
+in the ``alert_out`` queue, so the arithmetic does not stop in mid-pipeline.
+
+At the end of the pass ``alert_tracker`` updates the sector of the new beam
+(``beam[5:3]``) once, with hysteresis set by ``raise_count`` and
+``clear_count``, and the sector word carries the new state.
+
+Unit latencies
+--------------
+
+The latencies below are read from the RTL (the unit's stage count or its
+``LATENCY`` parameter) and entered at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - From, to
+     - Cycles
+   * - ``stream_in``
+     - accepted sample to ``out_ctrl``
+     - from the RTL
+   * - ``clutter_predictor``
+     - ``in_ctrl`` to ``out_angle``
+     - from the RTL
+   * - ``cordic_rotate``
+     - ``in_valid`` to ``out_valid``
+     - from the RTL
+   * - ``notch_filter``
+     - ``in_ctrl`` to ``out_ctrl``
+     - from the RTL
+   * - ``pulse_pair``
+     - ``in_ctrl`` to the sums' write
+     - from the RTL
+   * - ``dwell_end``
+     - read issue to map write
+     - from the RTL
+   * - ``cordic_vector``
+     - ``in_valid`` to ``out_valid``
+     - from the RTL
+   * - ``ffactor``
+     - ``ff_start`` to the header word
+     - from the RTL
+   * - ``refl_pipe``
+     - west pins to east pins
+     - 2 (fixed by the bus owner)
+
+Arithmetic formats
+==================
+
+Derotation scale
+----------------
+
+A 16-bit sample can have a magnitude of up to ``32768 sqrt(2) = 46341`` (I = Q =
+-32768). Rotated onto an axis, one component would then need 17 bits. The
+derotator therefore removes the CORDIC gain together with a further
+``1/sqrt(2)``, so its output is the input scaled by 3.01 dB down. The gain of
+sixteen iterations is K = 1.64676, and the gain-removal constant is::
+
+   GAINC = round(2^16 / (K sqrt(2))) = 28141
+
+The internal X and Y registers carry two fractional guard bits and one extra
+integer bit through gain removal. After rounding, the largest magnitude is
+32768, which fits 16 bits except for the single value +32768. That value is
+saturated to +32767. For example, I = Q = -32768 rotated by +135 degrees gives
+I = +32768 before saturation. The thresholds ``pmin`` and ``coh_k`` are set for
+the scaled samples.
+
+Pulse-pair sums
+---------------
+
+All three products are shifted right by the same 7 bits with rounding, so no
+sum can overflow and no part of R1 is ever clipped alone. The shift is
+``log2(N_MAX) + 1``: six bits for up to 64 terms and one because a single
+full-scale term reaches 2^31. The worst case is a full-scale notch output
+y = (-32768, -32768) on every pulse::
+
+   one term       yI*yI + yQ*yQ       = 2 * 2^30   = 2^31
+   after shift    2^31 / 2^7                       = 2^24
+   64 terms       2^6 * 2^24          = 2^30       < 2^31
+
+The sums fit in 31 bits of magnitude, so the signed 32-bit R1 words and the
+unsigned 32-bit R0 word cannot overflow. The cross terms of R1 are bounded by
+the same 2^31. One LSB of a sum is 128 squared sample LSBs, so a return whose
+magnitude stays below 8 LSB adds nothing to R0. A block of 64 pulses has at most
+62 power terms, so the 64-term bound holds for all tap counts.
+
+Phase, velocity and F-factor
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Quantity
+     - Format
+     - LSB and range
+   * - predicted phase step ``dphi``
+     - unsigned 24
+     - 2^-24 cycle per pulse, modulo one cycle
+   * - derotation angle ``theta``
+     - unsigned 16
+     - 2^-16 cycle, modulo one cycle
+   * - CORDIC angle accumulator
+     - signed 18
+     - 2^-18 cycle
+   * - dwell-end phase ``phi``
+     - signed 16
+     - 2^-16 cycle, -0.5 to +0.5 cycle
+   * - velocity
+     - signed 16
+     - 2^-8 m/s, -32767 to +32767 (about +/-128 m/s), 0x8000 = invalid
+   * - F-factor, ``f_thresh``
+     - signed 16
+     - 2^-12, saturated to -8 .. +7.9998
+   * - sums R0, R1re, R1im
+     - unsigned 32, signed 32
+     - 128 squared sample LSBs
+
+A velocity word of 0x8000 marks a gate without a valid velocity, so a valid
+velocity is clamped to -32767 .. +32767. A range gradient that touches an
+invalid gate is left out of the beam average. As an example of the F-factor
+scale, a threshold of 0.125 is written as 512 (0x0200).
+
+Parameter sets
+==============
+
+All processing parameters (taps, scales, thresholds and tables) exist in two
+sets. One set is active and is bound to each block that starts. The other is
+the shadow set, which is the only one that APB reaches. A block takes its set at
+the first sample of pulse 0, and the set bit travels down the pipeline in the
+control word, so all units use the block's set for all its pulses. The
+dwell-end and F-factor passes use the set of the block they process.
+
+Writing COMMIT arms a switch. At the next block start the shadow set becomes
+active and the old active set becomes the shadow. That set is still in use by
+samples in flight and by the passes of earlier blocks, so the registers raise
+``SHADOW_BUSY`` and refuse parameter writes and COMMIT until the set is free.
+Then they copy the active set into the shadow set in one cycle and clear
+``SHADOW_BUSY``. The shadow set therefore always starts as a copy of the active
+one, and changing one field does not bring back old values of the others. A
+switch takes effect only at a block start, so the taps written for a block
+do not mix with earlier ones. The exact rules, including requests in the same
+cycle, are in the interface specification (section Parameter sets).
+
+With ``alert_ready`` high, ``SHADOW_BUSY`` lasts at most the remaining
+dwell-end and F-factor passes of the previous dwell, some 800 cycles (about
+10 us, an estimate until the latencies are known). Back-pressure on the alert
+stream lengthens it.
+
+Memories and hazards
+====================
+
+Every memory is 1-read 1-write behind the wrapper ``mem_1r1w``. On sky130 it
+writes through port 0 of the 1rw1r macro and reads through port 1. On IHP it
+uses the matching two-port macro. Read data is registered in the wrapper by a
+flop next to the macro's ``dout1`` pins, so a read issued in cycle c is used in
+cycle c + 2 on both kits. The wrapper holds both ports idle while ``scan_en`` is
+high, so shifting cannot write a memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Instance
+     - Macro (sky130)
+     - Contents
+   * - ``u_hist0`` .. ``u_hist{T-2}``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - rotated samples {Q, I} of the last ``NOTCH_TAPS - 1`` pulses
+   * - ``u_prev``
+     - same
+     - notch output y(n-1) {Q, I}
+   * - ``u_pp_r0``
+     - same
+     - R0 per gate, unsigned
+   * - ``u_pp_r1re``, ``u_pp_r1im``
+     - same
+     - R1 real and imaginary per gate, signed
+   * - ``u_prfa``
+     - same
+     - PRF A result per gate: valid in bit 31, phase in bits 15:0
+   * - ``u_vmap``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - four beams of 256 velocities. Slot s is at address
+       ``{s[1], g}``, bits 15:0 for even s and 31:16 for odd s
+
+The IHP reference uses ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+
+The hazards and how the design keeps clear of them:
+
+#. The notch history and the pulse-pair sums are read at gate g and written at
+   gate g a fixed number of cycles later. The next read of that address belongs
+   to the next pulse, at least 256 cycles on, so read and write do not meet on
+   one address inside a pulse.
+
+#. The dwell-end pass reads the three R memories while the next block fills
+   its notch history. The fill lasts ``NOTCH_TAPS - 1`` pulses, at least 512
+   cycles, while the pass reads for 256 cycles after it starts, so the next
+   block's first read-modify-write comes long after the pass has read all
+   gates. The two reads share one port and do not fall in one cycle. An
+   assertion in ``pulse_pair`` checks this.
+
+#. ``u_prfa`` is written by a PRF A pass and read by a PRF B pass. Both run in
+   the one ``dwell_end`` engine, one after the other.
+
+#. The F-factor pass reads all four map slots, and the next PRF B pass writes
+   one of them. A PRF B pass therefore waits while the F-factor pass is busy,
+   and the F-factor pass starts only after the last map write of its PRF B
+   pass.
+
+#. A PRF B pass that waits would break the margin of hazard 2 if the next block
+   kept coming. ``stream_in`` therefore holds ``smp_ready`` low at the next
+   pulse boundary while a PRF B pass is owed and the dwell-end or F-factor unit
+   is busy. This is the only back-pressure on the sample stream. It acts only
+   when ``alert_ready`` has held back the F-factor pass of the previous dwell
+   until the end of the current one, because that pass normally ends long
+   before.
+
+Resets
+======
+
+Each reset acts on its own domain. ``rst_n`` resets the core: framing state,
+valid bits, map slot valid bits, the tracker, the alert FIFO and both parameter
+sets. The memories keep their contents, but nothing reads a location before a
+block or pass of the new epoch has written it, so no output depends on data from
+before the reset. While the core is in reset, no port accepts a transfer. The
+APB side sees the core reset through a separate synchronizer and ends accesses
+with an error until it sees the release. ``presetn`` resets the APB bridge
+alone, and the core runs on with its registers unchanged. The interface
+specification (section Resets) gives what each port shows in and after each
+reset.
+
+Clocks, modes and scan
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 12.5 ns
+     - core, all datapath, registers and the reflectivity bus
+   * - ``pclk``
+     - 40 ns
+     - APB bridge, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Mode
+     - Pins
+     - Clocks
+   * - ``func``
+     - ``scan_en = 0``, ``test_mode = 0``
+     - each clock at its own period
+   * - ``shift``
+     - ``scan_en = 1``, ``test_mode = 1``
+     - ``clk`` and ``pclk`` both 50 ns (20 MHz), same phase, from the tester
+
+The only crossings are the APB handshake (request into ``clk`` and acknowledge
+into ``pclk``, each through a two-flop synchronizer), the address, data and
+response words that the handshake qualifies, and the core reset seen from the
+``pclk`` side. Resets enter through ``reset_sync`` (asynchronous assert,
+release after two edges), which passes the reset pin straight through in
+``test_mode`` so that the tester controls both resets.
+
+Clock gates sit behind the ``clock_gate`` wrapper (sky130
+``sky130_fd_sc_hd__sdlclkp_1``, IHP ``sg13g2_slgcp_1``), with ``scan_en`` as the
+test enable. They gate the bus data stages (loaded only with a valid word), each
+register word on write, and the dwell-end and F-factor units while idle.
+
+Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced
+in length within 10%. The flow swaps flops for scan flops after the floorplan
+and stitches the chains by location after the first global placement. Where a
+chain passes from the ``clk`` domain to the ``pclk`` domain it goes through a
+lockup latch, because the two clocks are separate trees even when they come
+from one tester source. No chain ends on the first flop of a synchronizer, to
+avoid a scan output that follows an asynchronous input during capture.
+
+Timing budgets
+==============
+
+The slow corner is ss, 1.60 V, 100 C with 5% OCV on cells and nets. Hold is
+also checked at the fast corner, with 50 ps uncertainty.
+
+.. list-table:: Setup budgets at the slow corner
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Path
+     - Budget
+     - Derivation
+   * - register to register
+     - about 10.1 ns
+     - 12.5 - 0.38 (uncertainty) - about 1.37 (scan flop: ``sdfxtp_1``
+       clock to Q 0.85 with derate, setup 0.52) - about 0.6 (OCV)
+   * - SRAM read to capture flop
+     - 6.25 ns (estimate)
+     - half a period, from the falling edge at which read data starts to the
+       next rising edge. The macro's ``dout`` timing exists at the typical
+       corner only and is derated by 10%.
+   * - bus pins to stage A
+     - 6.5 ns
+     - 12.5 - 5.6 (input delay) - 0.38
+   * - bus stage A to stage B
+     - one cycle
+     - about 10.1 ns across about 2.7 mm, with repeaters
+   * - bus stage B to pins
+     - 5.8 ns
+     - 12.5 - 6.3 (output delay) - 0.38
+   * - sample and alert streams
+     - 7.1 ns
+     - 12.5 - 5.0 - 0.38, in and out
+   * - APB
+     - 20 ns of 40
+     - input and output delay 20 ns
+   * - clock-domain crossing
+     - 12.5 ns
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``
+
+A 16x16 multiply takes two stages because one stage cannot hold it, and each
+CORDIC stage holds one iteration. The crossing bound is one core period
+because the synchronized request reaches the core registers at least one
+period after the held words were launched, and the acknowledge is slower still.
+Until routing, placed timing is held to within 5% of the period (WNS no worse
+than -0.6 ns), with scan flops, clock gates, OCV and uncertainty included.
+
+Outline and floorplan
+=====================
+
+Outline
+-------
+
+Utilization is counted as sign-off counts it: standard cells (with scan flops
+and taps) plus macros, over the core area. It is measured at the floorplan,
+after the scan swap and tap insertion, and the outline is sized so that it
+starts at 46%. The figures below are the plan's estimate at four taps. At RTL
+freeze they are replaced by those of the frozen netlist, and the outline joins
+the sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area
+     - Source
+   * - eight 256x32 macros, 479.78 x 397.5 um each
+     - 1.526 mm2
+     - macro LEF
+   * - one 512x32 macro, 683.1 x 416.54 um
+     - 0.285 mm2
+     - macro LEF
+   * - standard cells after the scan swap
+     - about 0.49 mm2
+     - unit table, estimate
+   * - taps, about 1.6% of the row area
+     - about 0.05 mm2
+     - estimate
+   * - total at 46%
+     - about 2.35 mm2
+     -
+
+The core is then ``2.35 / 0.46 = 5.1 mm2``. At 3:2 with the long side west to
+east it is ``sqrt(1.5 x 5.1) = 2.77 mm`` by 1.85 mm.
+
+Floorplan
+---------
+
+The macros stand in two rows along the north and south core edges and face a
+central channel of about 950 um (``1850 - 2 x 40 - 397.5 - 416.5``), which holds
+the logic and the bus. Each row keeps a strip of 40 um from the core edge, which
+serves the macros' outer pins and keeps taps in every row, and the macros stand
+60 um apart. The north row is mirrored, so both rows turn their read port
+(``dout1``, ``addr1``) towards the channel and their write port towards the
+strip.
+
+.. list-table:: Macro rows at four taps
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Row
+     - Macros, west to east
+     - Length
+   * - south
+     - ``u_hist0``, ``u_hist1``, ``u_hist2``, ``u_prev``, ``u_pp_r0``
+     - 5 x 479.78 + 4 x 60 = 2,639 um
+   * - north
+     - ``u_pp_r1re``, ``u_pp_r1im``, ``u_prfa``, ``u_vmap``
+     - 3 x 479.78 + 683.1 + 3 x 60 = 2,302 um
+
+The north row ends at the east and leaves the north-west corner free for the
+APB pins and the bridge. The logic follows the data from west to east:
+``stream_in`` and the derotator, the notch, the pulse pair, the dwell end, then
+the F-factor unit and ``alert_out``. The bus keeps a corridor along one side of
+the channel, with stage A at the west pins and stage B at the east pins.
+
+At ``NOTCH_TAPS = 5`` there are ten macros. A south row of six 256x32 macros
+would need 3,179 um, and a north row with ``u_vmap`` upright 2,842 um. The
+five-tap core, estimated at about 2,835 um by 1,890 um, leaves about 2,755 um
+between its strips. The ten macros are therefore arranged as follows. The south
+row holds ``u_hist0`` to ``u_hist3`` and ``u_prev`` (2,639 um). The north row
+holds ``u_pp_r0``, ``u_pp_r1re``, ``u_pp_r1im`` and ``u_prfa``, and ``u_vmap``
+turns R90 at the north-east corner. The north row is then
+4 x 479.78 + 4 x 60 + 416.54 = 2,576 um long.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Edge
+     - Ports
+     - Count
+   * - west
+     - sample stream, reflectivity bus inputs
+     - 187
+   * - east
+     - reflectivity bus outputs, alert stream
+     - 172
+   * - north
+     - APB with ``pclk`` and ``presetn``, in the north-west corner
+     - 83
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 20
+
+Signals are routed on met1 to met4, and no signal uses met5.
+
+Power grid and IR drop
+----------------------
+
+The grid has met1 rails along the rows, vertical met4 straps and horizontal met5
+straps. The met5 straps cross the macros and drop to their met4 supply pins
+(``vccd1``, ``vssd1``). The block's supply pins are the met5 strap ends on the
+west and east edges, and the IR analysis feeds the grid only there. Each SRAM
+counts 5 mW, and the plan's estimate for the whole block is about 95 mW, or
+53 mA a rail at 1.80 V.
+
+The static drop is held to 3% of the supply on each rail, which is
+``0.03 x 1.80 V = 54 mV``. In a hierarchy this limit is shared between the
+levels, because their drops add. Crocoite-PWS is one flat level, so it has the
+whole 54 mV, measured from its supply pins.
+
+Choice of NOTCH_TAPS
+====================
+
+``NOTCH_TAPS`` moves the size most: one more tap adds a history macro and a
+multiplier pair per component. The specification plans 4 taps and about 37,000
+cells and accepts 3 to 5 (8 to 10 macros, roughly 35,000 to 39,000 cells). The
+count that decides is the placed one (no taps or fill), which includes the
+layout's line of the unit table. At four taps the unit table gives about 39,000
+placed cells, so the choice is not clear from the estimate. Each candidate is
+synthesized and placed at full size, and ``NOTCH_TAPS`` is set to the value
+whose placed count comes nearest 37,000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - ``NOTCH_TAPS``
+     - Macros
+     - Synthesized cells
+     - Placed cells
+   * - 3
+     - 8
+     - to be filled from runs/
+     - to be filled from runs/
+   * - 4
+     - 9
+     - to be filled from runs/
+     - to be filled from runs/
+   * - 5
+     - 10
+     - to be filled from runs/
+     - to be filled from runs/
+
+IHP reference
+=============
+
+The same RTL with the IHP wrappers is synthesized at the IHP slow corner (1.08
+V, 125 C), timed after synthesis at 80 MHz with the same constraints, and must
+pass the whole testbench at gate level. IHP memories give read data after the
+rising edge, so the two-cycle wrapper latency holds on both kits.
