@@ -1,0 +1,149 @@
+# crocoite_pws: synthesis and layout through detailed placement
+
+SHELL := /bin/bash
+BUILD ?= build
+include flow/config.mk
+include tools/tools.mk
+
+SYNTH_DIR = $(BUILD)/synth
+LAYOUT_DIR = $(BUILD)/layout
+REPORT_DIR = $(BUILD)/reports
+LOG_DIR = $(BUILD)/logs
+STAMP_DIR = $(BUILD)/stamps
+VIEW_DIR = $(BUILD)/views
+
+NETLIST = $(SYNTH_DIR)/netlist.v
+SRAM_LIBS = $(SRAM_MACROS:%=$(VIEW_DIR)/%.lib)
+SRAM_LEFS = $(SRAM_MACROS:%=$(VIEW_DIR)/%.lef)
+FLOW_SDC = constraints/func.sdc
+
+export BUILD NOTCH_TAPS DESIGN THREADS SYNTH_THREADS
+export TECH_LEF CELL_LEF SLOW_LIB RC_FILE TRACKS_FILE SITE SRAM_LIBS SRAM_LEFS DONT_USE
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_STRIP MACRO_GAP MACRO_HALO SRAM_PIN_GRID SRAM_PIN_OFFSET
+export CORRIDOR_CLEARANCE CORRIDOR_HEIGHT BUS_STAGE_WIDTH PIN_PITCH BUS_STAGE_A_CELLS BUS_STAGE_B_CELLS
+export RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH TAP_CELL TAP_DISTANCE
+export SCAN_CHAINS SCAN_BALANCE LOCKUP_CELL PLACE_DENSITY TIE_PADDING
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC LAYOUT_DIR REPORT_DIR
+# The flow times shift paths with the functional clocks (see constraints/func.sdc).
+export FLOW_MODE_PINS_FREE = 1
+
+.PHONY: all synth floorplan place count image ci-flow check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content stamps: a stage reruns when the hash of its inputs and settings changes.
+define stamp
+$(STAMP_DIR)/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run-time SRAM views
+# The Liberty copies hold the SRAM inputs to the views' default slew limit
+# of 0.5 ns in place of 0.04 ns, which no cell meets.
+# The LEF copies give each input an antenna gate area, which the kit's lacks.
+$(VIEW_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+
+$(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Synthesis
+SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl $(FLOW_SDC) $(SRAM_LIBS)
+SYNTH_SETTINGS = $(NOTCH_TAPS) $(SYNTH_DONT_USE) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(SYNTH_VERSION)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+
+synth_env = SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+    SYNTH_LIBERTY="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff
+
+$(NETLIST): $(STAMP_DIR)/synth.sha $(SRAM_LEFS)
+	@mkdir -p $(LOG_DIR)
+	$(synth_env) SYNTH_OUT=$(SYNTH_DIR) $(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log; test $${PIPESTATUS[0]} -eq 0
+
+synth: $(NETLIST)
+
+# Cell counts for the accepted tap counts
+COUNT_TAPS = 3 4 5
+count: $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(LOG_DIR)
+	@for taps in $(COUNT_TAPS); do \
+	    $(synth_env) NOTCH_TAPS=$$taps SYNTH_OUT=$(BUILD)/count/T$$taps \
+	        $(SYNTH_RUN) > $(LOG_DIR)/count_T$$taps.log 2>&1 || { tail -20 $(LOG_DIR)/count_T$$taps.log; exit 1; }; \
+	done
+	@for taps in $(COUNT_TAPS); do \
+	    printf 'NOTCH_TAPS=%s cells=%s\n' $$taps \
+	        "$$(grep -m1 -i '^cells' $(BUILD)/count/T$$taps/results.txt | grep -o '[0-9][0-9]*' | head -1)"; \
+	done
+
+# Layout stages, each from the saved result of the one before
+LAYOUT_STAGES = 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_scan_stitch 3_3_repair 3_4_detail_place
+2_1_floorplan_script = flow/floorplan.tcl
+2_2_power_grid_script = flow/power_grid.tcl
+2_3_scan_swap_script = flow/scan_swap.tcl
+3_1_global_place_script = flow/global_place.tcl
+3_2_scan_stitch_script = flow/scan_stitch.tcl
+3_3_repair_script = flow/repair.tcl
+3_4_detail_place_script = flow/detail_place.tcl
+
+2_1_floorplan_input = $(NETLIST)
+2_2_power_grid_input = $(LAYOUT_DIR)/2_1_floorplan.odb
+2_3_scan_swap_input = $(LAYOUT_DIR)/2_2_power_grid.odb
+3_1_global_place_input = $(LAYOUT_DIR)/2_3_scan_swap.odb
+3_2_scan_stitch_input = $(LAYOUT_DIR)/3_1_global_place.odb
+3_3_repair_input = $(LAYOUT_DIR)/3_2_scan_stitch.odb
+3_4_detail_place_input = $(LAYOUT_DIR)/3_3_repair.odb
+
+LAYOUT_SETTINGS = $(NOTCH_TAPS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_STRIP) $(MACRO_GAP) \
+    $(MACRO_HALO) $(SRAM_PIN_GRID) $(SRAM_PIN_OFFSET) $(CORRIDOR_CLEARANCE) $(CORRIDOR_HEIGHT) \
+    $(BUS_STAGE_WIDTH) $(PIN_PITCH) $(BUS_STAGE_A_CELLS) $(BUS_STAGE_B_CELLS) $(RAIL_WIDTH) $(STRAP4_WIDTH) $(STRAP4_PITCH) $(STRAP5_WIDTH) \
+    $(STRAP5_PITCH) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_CHAINS) $(SCAN_BALANCE) $(LOCKUP_CELL) \
+    $(PLACE_DENSITY) $(TIE_PADDING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE) $(LAYOUT_VERSION)
+
+define layout_stage
+$(eval $(call stamp,$(1),$($(1)_input) $($(1)_script) flow/setup.tcl $(FLOW_SDC) $(SRAM_LIBS) $(SRAM_LEFS),$(LAYOUT_SETTINGS)))
+$(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
+	@mkdir -p $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR)
+	STAGE=$(1) STAGE_INPUT=$($(1)_input) $(LAYOUT_RUN) $($(1)_script) 2>&1 | tee $(LOG_DIR)/$(1).log; \
+	    test $$$${PIPESTATUS[0]} -eq 0
+endef
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+floorplan: $(LAYOUT_DIR)/2_3_scan_swap.odb
+place: $(LAYOUT_DIR)/3_4_detail_place.odb $(REPORT_DIR)/placed.txt $(REPORT_DIR)/placed.png
+
+# Placed timing at the slow corner
+$(eval $(call stamp,placed,$(LAYOUT_DIR)/3_4_detail_place.odb flow/report_placed.tcl flow/setup.tcl $(FLOW_SDC),$(LAYOUT_SETTINGS)))
+$(REPORT_DIR)/placed.txt: $(STAMP_DIR)/placed.sha
+	STAGE=placed STAGE_INPUT=$(LAYOUT_DIR)/3_4_detail_place.odb $(LAYOUT_RUN) flow/report_placed.tcl \
+	    2>&1 | tee $(LOG_DIR)/placed.log; test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the placed layout, drawn by OpenROAD from the DEF
+$(REPORT_DIR)/placed.png: $(LAYOUT_DIR)/3_4_detail_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/3_4_detail_place.def IMAGE_FILE=$@ \
+	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+image: $(REPORT_DIR)/placed.png
+
+# CI: synthesis through global placement and stitching, with the flow checks
+$(eval $(call stamp,ci_checks,$(LAYOUT_DIR)/3_2_scan_stitch.odb flow/checks.tcl flow/setup.tcl $(FLOW_SDC),$(LAYOUT_SETTINGS)))
+$(REPORT_DIR)/ci_checks.txt: $(STAMP_DIR)/ci_checks.sha
+	STAGE=ci_checks STAGE_INPUT=$(LAYOUT_DIR)/3_2_scan_stitch.odb $(LAYOUT_RUN) flow/checks.tcl \
+	    2>&1 | tee $(LOG_DIR)/ci_checks.log; test $${PIPESTATUS[0]} -eq 0
+
+PLACED_DEF ?= $(LAYOUT_DIR)/3_2_scan_stitch.def
+ci-flow: $(REPORT_DIR)/ci_checks.txt
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(LAYOUT_DIR)/2_3_scan_swap.def \
+	    --config flow/config.mk \
+	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEW_DIR) $(BUILD)/count
+
+FORCE:

@@ -1,0 +1,77 @@
+# Flow settings, by stage
+
+# Design
+DESIGN = crocoite_pws
+NOTCH_TAPS ?= 4
+RTL_SOURCES ?= rtl/crocoite_pkg.sv $(filter-out rtl/crocoite_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/sky130/*.sv))
+RTL_INCLUDE ?= rtl
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SLOW_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+TRACKS_FILE = $(PLATFORM_DIR)/make_tracks.tcl
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SITE = unithd
+
+# Cells kept out of every stage: probes, power-domain cells
+DONT_USE = sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+
+# Synthesis
+# Every register must have a scan twin of the plain kind (sdf*), so enable
+# flops go, and so do latches and the scan cells themselves.
+SYNTH_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
+    sky130_fd_sc_hd__dl*
+THREADS ?= 8
+SYNTH_THREADS ?= 4
+
+# Floorplan
+# The core is a 3:2 rectangle sized at RTL freeze for 46% starting
+# utilization: SRAMs, cells after the scan swap, and taps at about 1% of the
+# core. For NOTCH_TAPS = 4, 1.81 mm2 of SRAM and 0.67 mm2 of cells need
+# 2.48 / (0.46 - 0.01) = 5.52 mm2.
+CORE_SIZE_3 = 2752 1835
+CORE_SIZE_4 = 2877 1918
+CORE_SIZE_5 = 2997 1998
+CORE_WIDTH ?= $(word 1,$(CORE_SIZE_$(NOTCH_TAPS)))
+CORE_HEIGHT ?= $(word 2,$(CORE_SIZE_$(NOTCH_TAPS)))
+CORE_MARGIN = 10
+MACRO_STRIP = 40
+MACRO_GAP = 60
+MACRO_HALO = 10
+SRAM_PIN_GRID = 6.9
+SRAM_PIN_OFFSET = 0.8
+CORRIDOR_CLEARANCE = 60
+CORRIDOR_HEIGHT = 100
+BUS_STAGE_WIDTH = 150
+PIN_PITCH = 1.36
+BUS_STAGE_A_CELLS ?= u_refl_pipe.data_a* u_refl_pipe.side_a* u_refl_pipe.valid_a* u_refl_pipe.u_gate_a.*
+BUS_STAGE_B_CELLS ?= u_refl_pipe.refl_out_* u_refl_pipe.u_gate_b.*
+
+# Power grid
+RAIL_WIDTH = 0.48
+STRAP4_WIDTH = 1.6
+STRAP4_PITCH = 55.2
+STRAP5_WIDTH = 3.2
+STRAP5_PITCH = 108.8
+TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE = 14
+
+# Scan
+SCAN_CHAINS = 8
+SCAN_BALANCE = 0.10
+LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+SCAN_SYNC_FIRST_STAGE = first_stage
+
+# Placement
+PLACE_DENSITY = 0.60
+TIE_PADDING = 1
+
+# Routing layers
+MIN_ROUTING_LAYER = met1
+MAX_ROUTING_LAYER = met4

@@ -1,0 +1,355 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION_TARGET = 46.0
+UTILIZATION_TOLERANCE = 2.0
+
+PIN_EDGES = {
+    "west": [r"smp_\w+", r"refl_in_\w+"],
+    "east": [r"refl_out_\w+", r"alert_\w+"],
+    "north": [r"pclk", r"presetn", r"paddr", r"psel", r"penable", r"pwrite", r"pwdata", r"prdata",
+              r"pready", r"pslverr"],
+    "south": [r"clk", r"rst_n", r"scan_en", r"test_mode", r"scan_in", r"scan_out"],
+}
+SUPPLY_EDGES = {"west", "east"}
+SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+
+# DEF orientation of R0, MX and R90
+UPRIGHT, MIRRORED, TURNED = "N", "FS", "W"
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_config(path):
+    """Plain variables of a make include."""
+    values = {}
+    for raw in Path(path).read_text().splitlines():
+        line = raw.split("#", 1)[0].strip()
+        setting = re.match(r"(\w+)\s*(\?=|:=|=)\s*(.*)", line)
+        if setting:
+            values[setting.group(1)] = setting.group(3).strip()
+    return values
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
+            kind = re.search(r"CLASS\s+(\w+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
+                                         kind.group(1) if kind else "CORE")
+    return sizes
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError("DEF has no units or die area")
+    scale = float(units.group(1))
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "rows": [], "components": {},
+              "pins": {}, "nets": {}}
+
+    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(\d+)\s+(\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                           text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups())
+        design["rows"].append((x / scale, y / scale, (x + count * step) / scale))
+
+    for entry in section(text, "COMPONENTS").split(";"):
+        head = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not head:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
+        if place:
+            status, x, y, orient = place.groups()
+            design["components"][head.group(1)] = (head.group(2), status, int(x) / scale, int(y) / scale, orient)
+        else:
+            design["components"][head.group(1)] = (head.group(2), "UNPLACED", 0.0, 0.0, "N")
+
+    for entry in section(text, "PINS").split(";"):
+        head = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not head:
+            continue
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        shapes = []
+        for port in re.split(r"\+\s+PORT", entry):
+            point = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", port)
+            if not point:
+                continue
+            px, py = int(point.group(1)), int(point.group(2))
+            for layer, x1, y1, x2, y2 in re.findall(
+                    r"\+\s+LAYER\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                shapes.append((layer, (px + int(x1)) / scale, (py + int(y1)) / scale,
+                               (px + int(x2)) / scale, (py + int(y2)) / scale))
+        design["pins"][head.group(1)] = {"use": use.group(1) if use else "SIGNAL", "shapes": shapes}
+
+    nets = section(text, "NETS")
+    for entry in nets.split(";"):
+        head = re.search(r"-\s+(\S+)", entry)
+        if not head:
+            continue
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
+        design["nets"][head.group(1)] = {"connections": connections, "layers": layers}
+    return design
+
+
+def component_box(component, sizes):
+    master, _, x, y, orient = component
+    width, height, _ = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > 1e-6 and min(a[3], b[3]) - max(a[1], b[1]) > 1e-6
+
+
+def pin_edge(shapes, die):
+    lx, ly, ux, uy = die
+    edges = set()
+    for _, x1, y1, x2, y2 in shapes:
+        if x1 <= lx + 1e-6:
+            edges.add("west")
+        elif x2 >= ux - 1e-6:
+            edges.add("east")
+        elif y1 <= ly + 1e-6:
+            edges.add("south")
+        elif y2 >= uy - 1e-6:
+            edges.add("north")
+        else:
+            edges.add("inside")
+    return edges
+
+
+def read_chains(path):
+    chains = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"chain\s+(\d+)\s+flops\s+(\d+)\s+lockups\s+(\d+)\s+first\s+(\S+)\s+last\s+(\S+)", line)
+        if match:
+            chains[int(match.group(1))] = (int(match.group(2)), match.group(4), match.group(5))
+    return chains
+
+
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+
+
+def reaches(design, net_of, port, target, forward):
+    """Whether a port meets a pin, through buffers only."""
+    net = net_of.get(("PIN", port))
+    for _ in range(16):
+        if net is None:
+            return False
+        connections = design["nets"][net]["connections"]
+        if target in connections:
+            return True
+        step = None
+        for inst, pin in connections:
+            master = design["components"].get(inst, ("",))[0]
+            if BUFFER.search(master) and pin == ("A" if forward else "X"):
+                step = (inst, "X" if forward else "A")
+        net = net_of.get(step) if step else None
+    return False
+
+
+def check(args):
+    failures = []
+    notes = []
+
+    def fail(rule, message):
+        failures.append(f"FAIL {rule}: {message}")
+
+    config = read_config(args.config)
+    sizes = read_lef_sizes(args.lef)
+    design = read_def(args.def_file)
+    die = design["die"]
+    components = design["components"]
+
+    def setting(name):
+        if name not in config:
+            raise CheckError(f"{args.config} does not set {name}")
+        return float(config[name])
+
+    for name, component in components.items():
+        if component[0] not in sizes:
+            raise CheckError(f"no LEF size for {component[0]} ({name})")
+
+    macros = {name: component for name, component in components.items() if sizes[component[0]][2] == "BLOCK"}
+    cells = {name: component for name, component in components.items() if sizes[component[0]][2] != "BLOCK"}
+    if not macros:
+        fail("macros", "the DEF holds no macro")
+    if not design["rows"]:
+        raise CheckError("the DEF has no rows")
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + 2.72)
+
+    # Starting utilization: standard cells with scan flops and taps, plus macros, over the core
+    start = read_def(args.start_def) if args.start_def else design
+    area = 0.0
+    for component in start["components"].values():
+        if component[0] not in sizes:
+            raise CheckError(f"no LEF size for {component[0]}")
+        width, height, _ = sizes[component[0]]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100 * area / core_area
+    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+        fail("utilization", f"{utilization:.1f}% is not within {UTILIZATION_TOLERANCE:g} points of "
+             f"{UTILIZATION_TARGET:g}%")
+    notes.append(f"utilization {utilization:.1f}% of a {core[2] - core[0]:.0f} x {core[3] - core[1]:.0f} um core")
+
+    # Keep-outs, strips and gaps
+    halo = setting("MACRO_HALO")
+    strip = setting("MACRO_STRIP")
+    gap = setting("MACRO_GAP")
+    flush = strip + setting("SRAM_PIN_GRID") + 0.5
+    boxes = {name: component_box(component, sizes) for name, component in macros.items()}
+    row_heights = {row[1] for row in design["rows"]}
+    legal = all(component[3] in row_heights for component in cells.values() if component[1] != "UNPLACED")
+    if not legal:
+        notes.append("cells are not legalized yet, so the rows alone hold the keep-outs")
+    for name, box in sorted(boxes.items()):
+        keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        for row in design["rows"]:
+            if overlap(keep_out, (row[0], row[1], row[2], row[1] + 2.72)):
+                fail("keep-out", f"a row at y {row[1]:.2f} enters the {halo:g} um halo of {name}")
+                break
+        intruders = [cell for cell, component in cells.items()
+                     if legal and component[1] != "UNPLACED" and overlap(keep_out, component_box(component, sizes))]
+        if intruders:
+            fail("keep-out", f"{len(intruders)} cells lie in the halo of {name}, such as {intruders[0]}")
+        distances = {"west": box[0] - core[0], "south": box[1] - core[1],
+                     "east": core[2] - box[2], "north": core[3] - box[3]}
+        for edge, distance in distances.items():
+            if distance < strip - 1e-6:
+                fail("strip", f"{name} is {distance:.2f} um from the {edge} core edge, under {strip:g} um")
+        if min(distances["south"], distances["north"]) > flush:
+            fail("strip", f"{name} is not flush against the {strip:g} um strip of its row")
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            apart = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if apart < gap - 1e-6:
+                fail("gap", f"{first} and {second} stand {apart:.2f} um apart, under {gap:g} um")
+
+    # Orientation: both rows face the channel with their read port
+    middle = (core[1] + core[3]) / 2
+    turned = [name for name, component in macros.items() if component[4] == TURNED]
+    for name, component in sorted(macros.items()):
+        box = boxes[name]
+        orient = component[4]
+        if orient == TURNED:
+            if len(macros) < 10 or len(turned) > 1:
+                fail("orientation", f"{name} is turned R90, which only the ten-macro floorplan allows once")
+            elif core[2] - box[2] > flush or core[3] - box[3] > flush:
+                fail("orientation", f"{name} is turned R90 away from the north-east corner")
+            continue
+        wanted = UPRIGHT if (box[1] + box[3]) / 2 < middle else MIRRORED
+        if orient != wanted:
+            fail("orientation", f"{name} is {orient}, but its row wants {wanted}")
+
+    # Pin edges by port group
+    for pin, data in sorted(design["pins"].items()):
+        edges = pin_edge(data["shapes"], die)
+        if not data["shapes"]:
+            fail("pins", f"{pin} has no shape")
+            continue
+        if data["use"] in ("POWER", "GROUND"):
+            if not edges <= SUPPLY_EDGES:
+                fail("pins", f"supply pin {pin} lies on {sorted(edges)}, not only west and east")
+            if any(shape[0] != config.get("SUPPLY_PIN_LAYER", "met5") for shape in data["shapes"]):
+                fail("pins", f"supply pin {pin} has shapes off met5")
+            continue
+        base = re.sub(r"\[\d+\]$", "", pin)
+        wanted = [edge for edge, patterns in PIN_EDGES.items()
+                  if any(re.fullmatch(pattern, base) for pattern in patterns)]
+        if not wanted:
+            fail("pins", f"{pin} belongs to no port group")
+        elif edges != {wanted[0]}:
+            fail("pins", f"{pin} lies on {sorted(edges)}, but its group belongs on the {wanted[0]} edge")
+
+    # Scan chains
+    chain_count = int(setting("SCAN_CHAINS"))
+    balance = setting("SCAN_BALANCE")
+    chains = read_chains(args.chains)
+    if sorted(chains) != list(range(chain_count)):
+        fail("scan", f"the stitch report lists chains {sorted(chains)}, not {chain_count}")
+    if chains:
+        lengths = [flops for flops, _, _ in chains.values()]
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        if spread > balance:
+            fail("scan", f"chains of {min(lengths)} to {max(lengths)} flops differ by {100 * spread:.1f}%, "
+                 f"over {100 * balance:g}%")
+        notes.append(f"scan chains of {min(lengths)} to {max(lengths)} flops")
+    sync_pattern = config.get("SCAN_SYNC_FIRST_STAGE")
+    net_of = {}
+    for net, data in design["nets"].items():
+        for connection in data["connections"]:
+            net_of[connection] = net
+    for chain, (_, first, last) in sorted(chains.items()):
+        if not reaches(design, net_of, f"scan_in[{chain}]", (first, "SCD"), forward=True):
+            fail("scan", f"scan_in[{chain}] does not reach the SCD of its first flop {first}")
+        if not reaches(design, net_of, f"scan_out[{chain}]", (last, "Q"), forward=False):
+            fail("scan", f"scan_out[{chain}] is not driven by the Q of its last flop {last}")
+        if sync_pattern and re.search(sync_pattern, last.replace("\\", "")):
+            fail("scan", f"chain {chain} ends on a synchronizer's first stage, {last}")
+
+    # Routing layers
+    low, high = config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER")
+    if (low, high) != (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]):
+        fail("layers", f"signals are set to route on {low} to {high}, not met1 to met4")
+    for pin, data in design["pins"].items():
+        if data["use"] not in ("POWER", "GROUND"):
+            for shape in data["shapes"]:
+                if shape[0] not in SIGNAL_LAYERS:
+                    fail("layers", f"pin {pin} is on {shape[0]}")
+    for net, data in design["nets"].items():
+        off = data["layers"] - set(SIGNAL_LAYERS) - {"li1"}
+        if off:
+            fail("layers", f"net {net} is routed on {sorted(off)}")
+    return failures, notes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--start-def", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--config", required=True, help="flow settings (make include)")
+    parser.add_argument("--chains", required=True, help="scan stitch report")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    args = parser.parse_args()
+    try:
+        failures, notes = check(args)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL input: {error}")
+        return 1
+    for note in notes:
+        print(f"note: {note}")
+    for failure in failures:
+        print(failure)
+    print(f"floorplan check: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
