@@ -2,7 +2,7 @@
 
 # Design
 DESIGN = crocoite_pws
-NOTCH_TAPS ?= 4
+NOTCH_TAPS ?= 3
 RTL_SOURCES ?= rtl/crocoite_pkg.sv $(filter-out rtl/crocoite_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/sky130/*.sv))
 RTL_INCLUDE ?= rtl
 

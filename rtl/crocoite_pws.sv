@@ -2,7 +2,7 @@
 module crocoite_pws
   import crocoite_pkg::*;
 #(
-  parameter int NOTCH_TAPS = 4
+  parameter int NOTCH_TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
