@@ -78,7 +78,7 @@ module registers
     .q    (req_sync)
   );
 
-  assign take = req_sync & ~reg_ack & ~access;
+  assign take = req_sync & ~reg_ack & ~access & ~respond;
 
   // The bridge holds reg_addr, reg_write and reg_wdata steady while reg_req is
   // high, so they are sampled only once the synchronized request has arrived.
@@ -99,10 +99,22 @@ module registers
     end
   end
 
+  // The read multiplexer spans both parameter sets, so a read takes a second
+  // cycle (respond) between the access and the acknowledge.
+  logic respond;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      respond <= 1'b0;
+    end else begin
+      respond <= access;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-    end else if (access) begin
+    end else if (respond) begin
       reg_ack <= 1'b1;
     end else if (!req_sync) begin
       reg_ack <= 1'b0;
@@ -224,69 +236,93 @@ module registers
     end
   end
 
-  // read data
+  // read data, first stage: one value per group of registers
   logic [31:0] status;
-  logic [31:0] read_value;
+  logic [31:0] control_value;
+  logic [31:0] param_value;
+  logic [31:0] table_value;
+  logic [31:0] control_q;
+  logic [31:0] param_q;
+  logic [31:0] table_q;
+  logic        error_q;
 
   assign status = {9'd0, 3'(NOTCH_TAPS), slot_valid, a_beam, 1'b0, a_ok, ff_busy, de_busy, block_open,
                    active, shadow_busy, armed};
 
   always_comb begin
-    read_value = 32'd0;
+    control_value = 32'd0;
     if (hit_id) begin
-      read_value = ID_VALUE;
+      control_value = ID_VALUE;
     end
     if (hit_ctrl) begin
-      read_value[0] = armed;
+      control_value[0] = armed;
     end
     if (hit_status) begin
-      read_value = status;
+      control_value = status;
     end
     if (hit_errors) begin
-      read_value[2:0] = errors;
+      control_value[2:0] = errors;
     end
     if (hit_alerts) begin
-      read_value[7:0] = alerts;
+      control_value[7:0] = alerts;
     end
     if (hit_slots) begin
-      read_value = {slot_beam[3], slot_beam[2], slot_beam[1], slot_beam[0]};
+      control_value = {slot_beam[3], slot_beam[2], slot_beam[1], slot_beam[0]};
     end
+  end
+
+  always_comb begin
+    param_value = 32'd0;
     if (hit_param) begin
       case (index)
-        4'(P_N_PULSES):      read_value[6:0] = shadow_params.n_pulses;
-        4'(P_GROUND_SPEED):  read_value[15:0] = shadow_params.ground_speed;
-        4'(P_TILT_COS):      read_value[15:0] = shadow_params.tilt_cos;
-        4'(P_PHASE_SCALE_A): read_value[15:0] = shadow_params.phase_scale_a;
-        4'(P_PHASE_SCALE_B): read_value[15:0] = shadow_params.phase_scale_b;
-        4'(P_PMIN):          read_value = shadow_params.pmin;
-        4'(P_COH_K):         read_value[15:0] = shadow_params.coh_k;
-        4'(P_VNYQ_B):        read_value[15:0] = shadow_params.vnyq_b;
-        4'(P_VEXT):          read_value[15:0] = shadow_params.vext;
-        4'(P_UNFOLD_RECIP):  read_value[15:0] = shadow_params.unfold_recip;
-        4'(P_F_SCALE):       read_value[15:0] = shadow_params.f_scale;
-        4'(P_F_THRESH):      read_value[15:0] = shadow_params.f_thresh;
-        4'(P_FF_CTRL):       read_value[6:0] = {shadow_params.min_beams, 2'b00, shadow_params.window};
-        4'(P_TRACK_CTRL):    read_value[6:0] = {shadow_params.clear_count, 1'b0, shadow_params.raise_count};
-        default:             read_value = 32'd0;
+        4'(P_N_PULSES):      param_value[6:0] = shadow_params.n_pulses;
+        4'(P_GROUND_SPEED):  param_value[15:0] = shadow_params.ground_speed;
+        4'(P_TILT_COS):      param_value[15:0] = shadow_params.tilt_cos;
+        4'(P_PHASE_SCALE_A): param_value[15:0] = shadow_params.phase_scale_a;
+        4'(P_PHASE_SCALE_B): param_value[15:0] = shadow_params.phase_scale_b;
+        4'(P_PMIN):          param_value = shadow_params.pmin;
+        4'(P_COH_K):         param_value[15:0] = shadow_params.coh_k;
+        4'(P_VNYQ_B):        param_value[15:0] = shadow_params.vnyq_b;
+        4'(P_VEXT):          param_value[15:0] = shadow_params.vext;
+        4'(P_UNFOLD_RECIP):  param_value[15:0] = shadow_params.unfold_recip;
+        4'(P_F_SCALE):       param_value[15:0] = shadow_params.f_scale;
+        4'(P_F_THRESH):      param_value[15:0] = shadow_params.f_thresh;
+        4'(P_FF_CTRL):       param_value[6:0] = {shadow_params.min_beams, 2'b00, shadow_params.window};
+        4'(P_TRACK_CTRL):    param_value[6:0] = {shadow_params.clear_count, 1'b0, shadow_params.raise_count};
+        default:             param_value = 32'd0;
       endcase
     end
+  end
+
+  always_comb begin
+    table_value = 32'd0;
     for (int k = 0; k < NOTCH_TAPS; k++) begin
       if (hit_tap && index == 4'(k)) begin
-        read_value[15:0] = shadow_params.tap[k];
+        table_value[15:0] = shadow_params.tap[k];
       end
     end
     if (hit_dep) begin
-      read_value = shadow_params.dep[2*index[2:0] +: 2];
+      table_value = shadow_params.dep[2*index[2:0] +: 2];
     end
     if (hit_bias) begin
-      read_value = shadow_params.bias[4*index +: 4];
+      table_value = shadow_params.bias[4*index +: 4];
     end
   end
 
   always_ff @(posedge clk) begin
     if (access) begin
-      reg_rdata <= error ? 32'd0 : read_value;
-      reg_err <= error;
+      control_q <= control_value;
+      param_q <= param_value;
+      table_q <= table_value;
+      error_q <= error;
+    end
+  end
+
+  // read data, second stage
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      reg_rdata <= error_q ? 32'd0 : (control_q | param_q | table_q);
+      reg_err <= error_q;
     end
   end
 
