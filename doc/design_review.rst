@@ -5,8 +5,7 @@ Crocoite-PWS design review
 The plan was reviewed twice against the requirements, and it was changed for
 each fault shown with a failing case (DR-1 to DR-10 from the first review, R2-1
 to R2-6 from the second). Each row names the bench run (by its ``+test``
-argument) or the record in runs/ that covers it, marked planned until it has
-run.
+argument) or the record in runs/ that covers it, with the state of that run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +27,7 @@ run.
        saturated.
      - ``+test=fullscale``: full-scale and corner samples over the whole phase
        circle, checked bit for bit against the model
-     - planned
+     - passes (commit fc52146)
    * - DR-2
      - Returns of magnitude 16,384 with 20 degrees of lag-one phase clip R1
        real from the ninth term of a 16-pulse block while R1 imaginary goes on,
@@ -40,7 +39,7 @@ run.
        is clipped.
      - ``+test=coherent``: full-scale coherent returns at N = 64, exact sums
        and velocities against the model
-     - planned
+     - passes (commit fc52146)
    * - DR-3
      - After a core reset the first PRF B pass fills one map slot, and the
        F-factor pass averages it with three slots of stale data, raising false
@@ -51,14 +50,14 @@ run.
        beams are held, and an unpaired PRF B block is invalid.
      - ``+test=core_reset``: ``rst_n`` in mid-dwell and the dwells after it.
        Gate-level bench from random memory contents in sign-off.
-     - planned
+     - bench passes (commit fc52146); gate level not run yet
    * - DR-4
      - A scan that reverses (beams 27, 28, 29, 30, then 29) leaves beam 29 in
        two slots and loses beam 27, when slots are filled in arrival order.
      - minor
      - The slot is the beam index modulo 4.
      - ``+test=scan_reversal``
-     - planned
+     - passes (commit fc52146)
    * - DR-5
      - An APB write is requested, ``rst_n`` pulses while it waits, the core
        performs the write after its reset while the bridge answers with
@@ -72,7 +71,7 @@ run.
        applied once or not at all.
      - ``+test=apb_resets``: each reset alone at several offsets against a
        write, then an access in the first cycle after release
-     - planned
+     - passes (commit fc52146)
    * - DR-6
      - Taps and velocity scales written during a dwell take effect in mid-block,
        so some pulses are notched with old taps and some with new, and the two
@@ -82,7 +81,7 @@ run.
        with each sample, and the passes use the set of their block.
      - ``+test=params``: register writes at several points of a dwell, against
        the model's rule for when a set takes effect
-     - planned
+     - passes (commit fc52146)
    * - DR-7
      - At ``NOTCH_TAPS = 5`` a south row of six 256x32 macros needs 3,179 um and
        a north row with ``u_vmap`` upright 2,842 um, more than the core width
@@ -92,7 +91,7 @@ run.
        row, and ``u_vmap`` turned R90 at the north-east corner (2,576 um).
      - runs/ record of a floorplan at ``NOTCH_TAPS = 5`` with legal macro
        placement, or a note there that 5 was not chosen
-     - planned
+     - five taps not chosen; its floorplan is legal but the power grid stopped (runs/tap_count.rst)
    * - DR-8
      - The scan flop overhead at ss is about 1.37 ns, not 0.78 ns. Two CORDIC
        iterations per stage then need 11.2 ns against 10.1 ns, and a multiply
@@ -105,7 +104,7 @@ run.
      - runs/ record of placed timing at the slow corner with scan flops, clock
        gates, OCV and uncertainty, within 5% of the period, with the worst
        path of each unit
-     - planned
+     - met: WNS -0.374 ns (runs/placed_timing.rst)
    * - DR-9
      - Taps and the scan swap add about two points, so the utilization that
        sign-off measures is near 48% where the plan's count gave 46%.
@@ -114,7 +113,7 @@ run.
        the scan swap and tap insertion, and the core grows to about 5.1 mm2.
      - floorplan check in CI, which reports the starting utilization by that
        definition
-     - planned
+     - CI check written; placed utilization 46.3%
    * - DR-10
      - The unit table left out port buffers, bus repeaters and the clock tree.
        With them four taps place about 38,900 cells, and the choice of
@@ -123,7 +122,7 @@ run.
      - The table gains the layout's line, and ``NOTCH_TAPS`` is chosen by the
        placed count nearest 37,000.
      - runs/ record of the synthesis and placement counts for 3, 4 and 5 taps
-     - planned
+     - three taps chosen (runs/tap_count.rst)
    * - R2-1
      - With N = 64 and four taps, a core reset during pulse 30 of a PRF A block
        while the front end runs on makes the next pulse (index 31) look like a
@@ -136,7 +135,7 @@ run.
        block of its beam.
      - ``+test=core_reset`` and ``+test=framing`` (short, long, missing and
        repeated pulses, PRF and beam changes)
-     - planned
+     - passes (commit fc52146)
    * - R2-2
      - In the plan a core reset changed ``pready`` and ``pslverr``
        asynchronously to ``pclk``, so the master could see them change
@@ -147,7 +146,7 @@ run.
        ``pslverr`` are registered, and the acknowledge synchronizer is cleared
        synchronously.
      - ``+test=apb_resets``, and the clock-domain crossing check of sign-off
-     - planned
+     - passes (commit fc52146)
    * - R2-3
      - A parameter set could be rewritten while the dwell-end and F-factor
        passes of the previous block still used it.
@@ -156,7 +155,7 @@ run.
        refused with ``pslverr`` until no sample or pass uses it. STATUS shows
        the bit.
      - ``+test=params``
-     - planned
+     - passes (commit fc52146)
    * - R2-4
      - I = Q = -32,768 rotated by +135 degrees gives +32,768 after gain
        removal, which wraps to -32,768 in 16 bits and flips the sign.
@@ -164,7 +163,7 @@ run.
      - One extra integer bit is kept through gain removal, and the result is
        saturated to 16 bits in the RTL and the model.
      - ``+test=fullscale``
-     - planned
+     - passes (commit fc52146)
    * - R2-5
      - With two sets chosen by a select bit, updating one parameter could bring
        back old values of the others, and a block could start after two of four
@@ -174,7 +173,7 @@ run.
        switch the active set is copied into the shadow set before it takes
        writes again.
      - ``+test=params``
-     - planned
+     - passes (commit fc52146)
    * - R2-6
      - The velocity map had no place for the validity of a gate, so invalid
        gates could enter the gradient and raise alerts.
@@ -184,7 +183,7 @@ run.
        sets how many valid gradients a gate needs, and an F word is valid only
        when every gate of its window is.
      - ``+test=invalid_gates``
-     - planned
+     - passes (commit fc52146)
 
 The first review also worked through the following and found them sound:
 history rotation and read-modify-write addresses, one read and one write per

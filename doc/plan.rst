@@ -13,7 +13,7 @@ the radar also passes through the block in two register stages.
 The block is one flat level, ``crocoite_pws``, on sky130 high-density cells
 (``sky130_fd_sc_hd``) with OpenRAM SRAM macros. The core clock is 80 MHz at the
 ss corner (1.60 V, 100 C). The number of notch taps, ``NOTCH_TAPS``, is a
-parameter of the top (3 to 5, planned 4). At 4 taps the block holds nine macros,
+parameter of the top (3 to 5, planned 4, chosen 3 by the placed count). At 4 taps the block holds nine macros,
 and the specification estimates about 37,000 placed cells. The same RTL is
 synthesized for IHP SG13G2 as a reference. The ports, registers and their timing
 are specified in the interface specification, which this plan does not repeat.
@@ -213,8 +213,8 @@ At the end of the pass ``alert_tracker`` updates the sector of the new beam
 Unit latencies
 --------------
 
-The latencies below are read from the RTL (the unit's stage count or its
-``LATENCY`` parameter) and entered at RTL freeze.
+The latencies below are read from the RTL and its unit benches (commit
+fc52146).
 
 .. list-table::
    :header-rows: 1
@@ -225,28 +225,28 @@ The latencies below are read from the RTL (the unit's stage count or its
      - Cycles
    * - ``stream_in``
      - accepted sample to ``out_ctrl``
-     - from the RTL
+     - 1
    * - ``clutter_predictor``
      - ``in_ctrl`` to ``out_angle``
-     - from the RTL
+     - 14
    * - ``cordic_rotate``
      - ``in_valid`` to ``out_valid``
-     - from the RTL
+     - 19
    * - ``notch_filter``
      - ``in_ctrl`` to ``out_ctrl``
-     - from the RTL
+     - 6
    * - ``pulse_pair``
      - ``in_ctrl`` to the sums' write
-     - from the RTL
+     - 4
    * - ``dwell_end``
      - read issue to map write
-     - from the RTL
+     - 33
    * - ``cordic_vector``
      - ``in_valid`` to ``out_valid``
-     - from the RTL
+     - 18
    * - ``ffactor``
      - ``ff_start`` to the header word
-     - from the RTL
+     - 3
    * - ``refl_pipe``
      - west pins to east pins
      - 2 (fixed by the bus owner)
@@ -669,6 +669,10 @@ placed cells, so the choice is not clear from the estimate. Each candidate is
 synthesized and placed at full size, and ``NOTCH_TAPS`` is set to the value
 whose placed count comes nearest 37,000.
 
+The counts below come from the RTL of commit 869d813 (runs/tap_count.rst).
+Every value lies about 1.5 times above the estimate, so three taps comes
+nearest and is the top's default.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 15 35 35
@@ -679,16 +683,16 @@ whose placed count comes nearest 37,000.
      - Placed cells
    * - 3
      - 8
-     - to be filled from runs/
-     - to be filled from runs/
+     - 53,014
+     - 56,425
    * - 4
      - 9
-     - to be filled from runs/
-     - to be filled from runs/
+     - 55,321
+     - 58,431
    * - 5
      - 10
-     - to be filled from runs/
-     - to be filled from runs/
+     - 57,355
+     - not placed
 
 IHP reference
 =============
