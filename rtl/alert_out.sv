@@ -48,9 +48,19 @@ module alert_out (
 
     always_ff @(posedge clk) begin
       if (push & (fill == 3'(i))) begin
-        entry[i] <= {word_last, word_data};
+        entry[i][31:0] <= word_data;
       end else if (pop) begin
-        entry[i] <= behind;
+        entry[i][31:0] <= behind[31:0];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry[i][32] <= 1'b0;
+      end else if (push & (fill == 3'(i))) begin
+        entry[i][32] <= word_last;
+      end else if (pop) begin
+        entry[i][32] <= behind[32];
       end
     end
   end
