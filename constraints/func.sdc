@@ -17,7 +17,13 @@ if {!$mode_pins_free} {
 }
 
 # Port environment
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# SDC_DRIVER_CELL gives the driver of the inputs as a cell and its output
+# pin, for a run in another kit. The default is the sky130 buffer.
+set driver {sky130_fd_sc_hd__buf_2 X}
+if {[info exists ::env(SDC_DRIVER_CELL)]} {
+    set driver $::env(SDC_DRIVER_CELL)
+}
+set_driving_cell -lib_cell [lindex $driver 0] -pin [lindex $driver 1] [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.010 [all_inputs]
 
@@ -27,8 +33,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only, so they take twice the cell derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
+# SDC_TYPICAL_MACROS replaces their pattern in another kit, and is empty
+# where every macro has a view at the corner.
+set typical_macros {*/sky130_sram_*}
+if {[info exists ::env(SDC_TYPICAL_MACROS)]} {
+    set typical_macros $::env(SDC_TYPICAL_MACROS)
+}
+if {$typical_macros ne ""} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells $typical_macros]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells $typical_macros]
+}
 
 # Slew limit
 # The SRAM views limit their inputs to 0.04 ns, which no cell meets. The
