@@ -143,6 +143,11 @@ check-floorplan:
 	    --config flow/config.mk \
 	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
+# Routing to GDS and the hand-off views; own checks and the IHP reference; CI
+-include flow/route.mk
+-include checks.mk
+-include ci.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEW_DIR) $(BUILD)/count
 
