@@ -110,8 +110,8 @@ module clutter_predictor
   always_ff @(posedge clk) begin
     ground_speed_q1 <= set_params.ground_speed;
     tilt_cos_q1 <= set_params.tilt_cos;
-    cos_base_q1 <= COS_TABLE[az_index[6:2]];
-    cos_step_q1 <= COS_STEP[az_index[6:2]];
+    cos_base_q1 <= az_index[6] ? COS_TABLE[16] : COS_TABLE[az_index[5:2]];
+    cos_step_q1 <= az_index[6] ? COS_STEP[16] : COS_STEP[az_index[5:2]];
     cos_frac_q1 <= az_index[1:0];
     cos_negative_q1 <= az_quadrant[0] ^ az_quadrant[1];
     dep_base_q1 <= dep_base;
