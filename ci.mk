@@ -1,0 +1,59 @@
+# CI: tests, sign-off checks, the flow to stitched scan chains, equivalence
+
+include tools/equiv.mk
+
+CI_DIR = $(BUILD)/ci
+CI_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/crocoite_pws.toml
+
+# The Makefile exports FLOW_MODE_PINS_FREE for the layout stages. Sign-off
+# must read the SDC with the mode pins held, so it runs without it.
+SIGNOFF_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES)
+
+EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
+
+CI_STEPS = ci-python ci-kit-cells ci-signoff ci-flow equiv ci-early check-floorplan
+
+.PHONY: ci ci-python ci-kit-cells ci-signoff ci-early
+
+# Every step runs, even after a failure, and the run fails if any step did.
+# build/ci/steps.tsv keeps each step's result and wall time.
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.tsv
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=1; fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    printf '%s\t%s\t%s\n' $$step $$result $$seconds >> $(CI_DIR)/steps.tsv; \
+	    echo "ci: $$step $$result in $$seconds s"; \
+	done; \
+	echo; \
+	printf '%-16s %-8s %8s\n' step result seconds; \
+	while IFS=$$'\t' read -r step result seconds; do \
+	    printf '%-16s %-8s %8s\n' $$step $$result $$seconds; \
+	done < $(CI_DIR)/steps.tsv; \
+	exit $$failed
+
+ci-python:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model tests
+
+ci-kit-cells:
+	$(PYTHON) scripts/check_kit_cells.py rtl
+
+ci-signoff:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-early:
+	$(SIGNOFF_RUN) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+
+# Netlist of the stitched layout, for the equivalence check
+$(LAYOUT_DIR)/3_2_scan_stitch.v: $(LAYOUT_DIR)/3_2_scan_stitch.odb
+	@mkdir -p $(CI_DIR) $(LOG_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(CI_DIR)/write_netlist.tcl
+	$(LAYOUT_RUN) $(CI_DIR)/write_netlist.tcl > $(LOG_DIR)/3_2_scan_stitch_netlist.log 2>&1 || \
+	    { tail -20 $(LOG_DIR)/3_2_scan_stitch_netlist.log; exit 1; }
