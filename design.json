@@ -47,7 +47,8 @@
       "+test=backpressure",
       "+test=scan_reversal",
       "+test=invalid_gates",
-      "+test=random"
+      "+test=random",
+      "+test=params +clk_ns=25"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,8 +8,12 @@ module tb_crocoite;
   logic clk = 1'b0;
   logic pclk = 1'b0;
 
+  // +clk_ns overrides the period that sign-off passes, for runs at another clock ratio
   initial begin
+    real clk_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("clk_ns=%f", clk_ns))
+      period_ns = clk_ns;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -241,6 +245,8 @@ module tb_crocoite;
   int epoch = 0;
   int position = 0;
   bit alert_broken = 1'b0;
+  bit alert_waiting = 1'b0;
+  logic [32:0] alert_offered = '0;
   int alert_words = 0;
   longint unsigned alert_progress = 0;
 
@@ -259,6 +265,13 @@ module tb_crocoite;
         report_error("alert_valid is unknown");
       if (!rst_n && alert_valid)
         report_error("alert_valid is high while rst_n is low");
+
+      // an offered word stays, unchanged, until it is taken
+      if (alert_waiting && rst_n && (alert_valid !== 1'b1 || {alert_last, alert_data} !== alert_offered))
+        report_error($sformatf("alert word %h last %b was withdrawn or changed before it was taken (now valid %b, %h last %b)",
+                               alert_offered[31:0], alert_offered[32], alert_valid, alert_data, alert_last));
+      alert_waiting = rst_n && alert_valid && !alert_ready;
+      alert_offered = {alert_last, alert_data};
 
       if (alert_valid && alert_ready) begin
         alert_words++;
@@ -302,6 +315,7 @@ module tb_crocoite;
   // Sample port rules and pulse timing
   bit sample_taken = 1'b0;
   int samples = 0;
+  int pulse_gates = 0;
   int first_gates = 0;
   longint unsigned sample_progress = 0;
   bit pulse_steady = 1'b0;
@@ -319,6 +333,16 @@ module tb_crocoite;
         report_error("smp_ready is high while rst_n is low");
       if (!rst_n && smp_valid && smp_ready)
         report_error("a sample was taken while rst_n is low");
+
+      // once a pulse has begun, smp_ready stays high until its 256th gate
+      if (rst_n && pulse_gates > 0 && pulse_gates < 256 && smp_ready !== 1'b1)
+        report_error($sformatf("smp_ready fell after gate %0d of a pulse", pulse_gates - 1));
+      if (!rst_n)
+        pulse_gates = 0;
+      else if (smp_valid && smp_ready && smp_first)
+        pulse_gates = 1;
+      else if (smp_valid && smp_ready && pulse_gates > 0)
+        pulse_gates++;
 
       if (smp_valid && smp_ready) begin
         samples++;
@@ -361,6 +385,9 @@ module tb_crocoite;
   logic         sent_in_reset [8];
   int refl_words = 0;
   int refl_latency_max = 0;
+  bit refl_held = 1'b0;
+  logic [127:0] refl_held_data = '0;
+  logic [7:0]   refl_held_side = '0;
 
   initial begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -387,6 +414,16 @@ module tb_crocoite;
       report_error("refl_out_valid is unknown");
     if (!rst_n && refl_out_valid)
       report_error("refl_out_valid is high while rst_n is low");
+
+    // The east data stages load only with a valid word. A word cut off by rst_n stays
+    // on the pins without refl_out_valid, so the reference is taken again during a reset.
+    if (rst_n && !refl_out_valid && refl_held && {refl_out_data, refl_out_side} !== {refl_held_data, refl_held_side})
+      report_error($sformatf("refl_out changed to data %h side %h while refl_out_valid is low", refl_out_data, refl_out_side));
+    if (refl_out_valid === 1'b1 || !rst_n) begin
+      refl_held = 1'b1;
+      refl_held_data = refl_out_data;
+      refl_held_side = refl_out_side;
+    end
 
     if (refl_out_valid) begin
       for (int back = 6; back >= 1; back--) begin
@@ -423,6 +460,7 @@ module tb_crocoite;
 
   // APB master
   bit apb_busy = 1'b0;
+  realtime apb_end_time = -1.0;
   bit apb_complete = 1'b0;
   logic [31:0] apb_read = '0;
   logic apb_error = 1'b0;
@@ -435,6 +473,39 @@ module tb_crocoite;
     apb_error <= pslverr;
     if (armed && presetn && psel && penable && $isunknown({pready, pslverr}))
       report_error("pready or pslverr is unknown in an access phase");
+  end
+
+  int core_release_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!rst_n)
+      core_release_edges <= 0;
+    else if (core_release_edges < 8)
+      core_release_edges <= core_release_edges + 1;
+  end
+
+  // The bridge leaves reset two pclk edges after presetn rises, so pready and pslverr can
+  // first be high at the fourth edge. prdata changes only at an edge that raises pready.
+  bit bus_reset_seen = 1'b0;
+  int bus_release_edges = 0;
+  logic [31:0] prdata_held;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      bus_reset_seen <= 1'b1;
+      bus_release_edges <= 0;
+    end else if (bus_release_edges < 8) begin
+      bus_release_edges <= bus_release_edges + 1;
+    end
+    if (bus_reset_seen && !finished && (!presetn || bus_release_edges < 3) && (pready !== 1'b0 || pslverr !== 1'b0))
+      report_error($sformatf("pready %b pslverr %b at pclk edge %0d after presetn rose, before the bridge left reset",
+                             pready, pslverr, presetn ? bus_release_edges + 1 : 0));
+  end
+
+  always @(negedge pclk) begin
+    if (bus_reset_seen && !finished && presetn && bus_release_edges >= 3 && prdata !== prdata_held && pready !== 1'b1)
+      report_error($sformatf("prdata changed from %h to %h without pready", prdata_held, prdata));
+    prdata_held = prdata;
   end
 
   function automatic string access_name(input bit write);
@@ -454,10 +525,14 @@ module tb_crocoite;
       while (apb_busy || !presetn)
         @(negedge pclk);
       apb_busy = 1'b1;
-      @(negedge pclk);
+      // One access in four that follows another at once keeps psel high, so that its
+      // setup phase is the cycle after the last access phase.
       apb_noise = shuffle(apb_noise);
-      if (apb_noise[1:0] == 2'd0)
+      if ($realtime != apb_end_time || apb_noise[3:2] != 2'd0) begin
         @(negedge pclk);
+        if (apb_noise[1:0] == 2'd0)
+          @(negedge pclk);
+      end
     end
 
     psel = 1'b1;
@@ -493,6 +568,7 @@ module tb_crocoite;
     apb_noise = shuffle(apb_noise);
     paddr = apb_noise[11:0];
     pwdata = shuffle(apb_noise);
+    apb_end_time = $realtime;
     apb_busy = 1'b0;
   endtask
 
@@ -587,6 +663,13 @@ module tb_crocoite;
     presetn = 1'b1;
   endtask
 
+  // A write that runs beside the stimulus lines after it, with its response not checked
+  task automatic write_behind(input logic [11:0] address, input logic [31:0] data, input string where);
+    fork
+      apb_check(1'b1, address, data, 32'h0, -1, 1'b0, where);
+    join_none
+  endtask
+
   // Access in the first pclk cycle after a reset ends. Another access still on the bus makes it wait.
   task automatic read_after_reset(input bit core);
     int line;
@@ -598,9 +681,17 @@ module tb_crocoite;
     else
       $display("cycle %0d: the bus is busy, so the read after the reset of line %0d waits", cycle, line);
     fork
-      if (core)
+      if (core) begin
         apb_check(1'b0, ADDR_STATUS, 32'h0, 32'hffff_ffff, 1, at_once, $sformatf("STATUS read after the core reset of line %0d", line));
-      else
+        // The answer is still pslverr for a setup phase that ends at the fourth pclk edge after rst_n rises
+        if (at_once && core_release_edges < 3) begin
+          apb_busy = 1'b1;
+          while (core_release_edges < 3)
+            @(negedge pclk);
+          apb_check(1'b0, ADDR_STATUS, 32'h0, 32'hffff_ffff, 1, 1'b1,
+                    $sformatf("STATUS read at the fourth pclk edge after the core reset of line %0d", line));
+        end
+      end else
         apb_check(1'b0, ADDR_ID, ID_VALUE, 32'hffff_ffff, 0, at_once, $sformatf("ID read after the bus reset of line %0d", line));
     join_none
   endtask
@@ -652,6 +743,8 @@ module tb_crocoite;
       end else if (words[0] == "W" && words.size() == 4) begin
         apb_check(1'b1, hex_word(1), hex_word(2), 32'h0, response_word(3), 1'b0, where);
         on_fall = 1'b0;
+      end else if (words[0] == "V" && words.size() == 3) begin
+        write_behind(hex_word(1), hex_word(2), where);
       end else if (words[0] == "R" && words.size() == 5) begin
         apb_check(1'b0, hex_word(1), hex_word(2), hex_word(3), response_word(4), 1'b0, where);
         on_fall = 1'b0;
@@ -757,6 +850,26 @@ module tb_crocoite;
     end
   end
 
+  // Before the case: the test-mode reset path, then a bus reset that ends while the core is still in reset
+  task automatic reset_prologue();
+    repeat (2)
+      @(negedge clk);
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (smp_ready !== 1'b1)
+      report_error("with test_mode high the core did not leave reset at the first clk edge after rst_n rose");
+    rst_n = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    repeat (4)
+      @(negedge pclk);
+    presetn = 1'b1;
+    apb_busy = 1'b1;
+    apb_check(1'b0, ADDR_ID, 32'h0, 32'hffff_ffff, 1, 1'b1, "ID read with the core in reset, at once after presetn");
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -770,6 +883,8 @@ module tb_crocoite;
 
     #1.0;
     rst_n = 1'b0;
+    presetn = 1'b0;
+    reset_prologue();
     presetn = 1'b0;
     fork
       pull_core_reset(8);
