@@ -148,6 +148,22 @@ check-floorplan:
 -include checks.mk
 -include ci.mk
 
+# Sign-off: the whole layout and its views from the committed sources, then
+# the sign-off command and the project's own checks. The configuration names
+# files under build/, so this runs with the default BUILD. Every part runs,
+# and the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff/crocoite_pws
+OWN_CHECKS = scan-sim xcheck ihp-timing ihp-sim check-floorplan
+
+.PHONY: signoff
+signoff: layout views
+	@failed=0; \
+	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) || failed=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(LAYOUT_DIR)/6_final.def || { echo "signoff: $$check failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEW_DIR) $(BUILD)/count
 

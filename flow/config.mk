@@ -75,3 +75,64 @@ TIE_PADDING = 1
 # Routing layers
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
+
+# Corners and modes from the clock tree on
+# Both corners are repaired together, in the functional mode and in shift,
+# where clk and pclk run in phase. The SRAMs' typical view serves both
+# corners.
+SHIFT_SDC = constraints/shift.sdc
+FAST_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Clock tree
+# The slew aim is at the slow corner. At 0.20 ns the routed clock pins
+# reached 0.135 ns at the typical corner, close to its 0.15 ns limit, and
+# 0.18 ns brought them to 0.125 ns. The skew aim keeps the registers on port
+# paths within 0.3 ns of the mean arrival.
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_MAX_SKEW = 0.25
+CTS_MAX_SLEW = 0.18
+CLOCK_ROUTING_LAYERS = met3-met4
+
+# Cells that keep TIE_PADDING free sites on each side from the clock tree on
+# The kit's npc.2 rule broke where and2_0 abutted o21ai_0, as it does beside
+# conb_1.
+PADDED_CELLS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
+
+# Largest fanout in the scan_en buffer tree
+SCAN_ENABLE_FANOUT = 64
+
+# Repair after the tree and at global route (ns, percent)
+# With a setup margin of 0.05 ns, a path from the u_prev read register into
+# a pulse-pair multiplier lost 0.25 ns between global route and extraction,
+# as the routed tree moved its capture clock, and ended 0.09 ns short. The
+# margin of 0.2 ns covers that.
+SETUP_MARGIN = 0.2
+HOLD_MARGIN = 0.15
+SLEW_MARGIN = 10
+CAP_MARGIN = 10
+
+# Global route
+# The platform's flat cut of 0.2. Larger cuts on met1 and met2 (0.45 and
+# 0.35) speed up detailed routing on big blocks, but here that takes seconds,
+# and they left the register bank of u_registers two tracks short beside the
+# met4 straps.
+GRT_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.2 met4 0.2
+ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN = 30
+
+# Detailed route
+DRT_END_ITERATION = 64
+
+# Fill
+FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# GDS
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+PYTHON_EXE ?= python3

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/netlist.v"
-def = "build/layout/3_4_detail_place.def"
+def = "build/layout/6_final.def"
 gds = "build/layout/crocoite_pws.gds"
 
 [[mode]]
