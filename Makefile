@@ -153,12 +153,13 @@ check-floorplan:
 # files under build/, so this runs with the default BUILD. Every part runs,
 # and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/crocoite_pws
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 OWN_CHECKS = scan-sim xcheck ihp-timing ihp-sim check-floorplan
 
 .PHONY: signoff
 signoff: layout views
 	@failed=0; \
-	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) || failed=1; \
+	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(LAYOUT_DIR)/6_final.def || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
