@@ -701,3 +701,13 @@ The same RTL with the IHP wrappers is synthesized at the IHP slow corner (1.08
 V, 125 C), timed after synthesis at 80 MHz with the same constraints, and must
 pass the whole testbench at gate level. IHP memories give read data after the
 rising edge, so the two-cycle wrapper latency holds on both kits.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit cf93ae0. From there on an RTL change needs a
+reason from a report, a review or a failing test. The frozen netlist at
+three taps gives a core of 2751.72 um by 1833.28 um (5.045 mm2, 3:2, long
+side west to east) inside a die of 2771.96 um by 1855.04 um (5.142 mm2),
+with a starting utilization of 46.3% counted as sign-off counts it (cells
+with scan flops and taps, plus the eight SRAMs, over the core).

@@ -64,3 +64,39 @@ first column.
      - not run
      - not run
      - 56,058, 46.3%
+   * - `route <route.rst>`_ run 1
+     - ee4f606 flow (earlier state)
+     - GDS
+     - +0.015
+     - 0
+     - -1.039 (shift, sign-off)
+     - 2
+     - 0 router markers
+     - 58,019, 46.8%
+   * - `first sign-off <signoff_first.rst>`_ (route run 3)
+     - fc52146 RTL
+     - whole sign-off
+     - +0.458
+     - 0
+     - +0.068
+     - 0
+     - 4 (npc.2)
+     - 58,272, 46.9%
+   * - `route <route.rst>`_ run 8
+     - ee4f606
+     - GDS, slack and electrical
+     - +0.469
+     - 0
+     - +0.110
+     - 0
+     - 0 (kit deck, flow)
+     - 57,593, 46.7%
+   * - `IHP reference <ihp_reference.rst>`_
+     - 8d08d0f
+     - synthesis, gate-level bench
+     - +3.487 (ideal)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 70,285 cells
