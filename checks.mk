@@ -11,12 +11,14 @@ SRAM_MODELS = $(SRAM_MACROS:%=tb/models/%.v)
 # so that zero-delay clock buffers and gates cannot race the data.
 KIT_DEFINES = FUNCTIONAL UNIT_DELAY=\#1
 
-# Scan shift on the placed netlist
+# Scan shift on the final netlist, with its clock tree and repair buffers
+# (SCAN_STAGE=3_4_detail_place takes the placed one)
+SCAN_STAGE ?= 6_final
 SCAN_DIR = $(BUILD)/scan
-SCAN_NETLIST = $(SCAN_DIR)/placed.v
+SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
 SCAN_CHAIN_REPORT = $(REPORT_DIR)/scan_chains.txt
 
-$(SCAN_NETLIST): $(LAYOUT_DIR)/3_4_detail_place.odb scripts/write_netlist.tcl
+$(SCAN_NETLIST): $(LAYOUT_DIR)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1
 

@@ -151,23 +151,41 @@ def read_chains(path):
 
 
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 
 
 def reaches(design, net_of, port, target, forward):
-    """Whether a port meets a pin, through buffers only."""
-    net = net_of.get(("PIN", port))
+    """Whether a port meets a pin through buffers and an even number of inverters.
+
+    Timing repair splits scan-out nets into inverter pairs, some of which also
+    feed functional logic, so the walk follows every buffer and inverter.
+    """
+    start = net_of.get(("PIN", port))
+    if start is None:
+        return False
+    seen = {(start, 0)}
+    frontier = [(start, 0)]
     for _ in range(16):
-        if net is None:
-            return False
-        connections = design["nets"][net]["connections"]
-        if target in connections:
-            return True
-        step = None
-        for inst, pin in connections:
-            master = design["components"].get(inst, ("",))[0]
-            if BUFFER.search(master) and pin == ("A" if forward else "X"):
-                step = (inst, "X" if forward else "A")
-        net = net_of.get(step) if step else None
+        following = []
+        for net, parity in frontier:
+            connections = design["nets"][net]["connections"]
+            if target in connections and parity == 0:
+                return True
+            for inst, pin in connections:
+                master = design["components"].get(inst, ("",))[0]
+                if BUFFER.search(master):
+                    entry, other, flip = "A", "X", 0
+                elif INVERTER.search(master):
+                    entry, other, flip = "A", "Y", 1
+                else:
+                    continue
+                if pin != (entry if forward else other):
+                    continue
+                step = net_of.get((inst, other if forward else entry))
+                if step is not None and (step, parity ^ flip) not in seen:
+                    seen.add((step, parity ^ flip))
+                    following.append((step, parity ^ flip))
+        frontier = following
     return False
 
 

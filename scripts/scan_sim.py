@@ -17,6 +17,11 @@ LOCKUP_PREFIX = "scan_lockup_"
 SKEWS = [(0.0, 0.0), (0.0, 5.0), (5.0, 0.0)]
 
 
+def drive_family(cell):
+    """A cell name without its drive strength, since repair may resize a latch."""
+    return re.sub(r"_\d+$", "", cell)
+
+
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
@@ -121,8 +126,8 @@ def main():
         if name not in found:
             print(f"  lockup latch {name} of the report is not in the netlist")
             problems += 1
-        elif found[name] != args.lockup_cell:
-            print(f"  lockup latch {name} is a {found[name]}, not a {args.lockup_cell}")
+        elif drive_family(found[name]) != drive_family(args.lockup_cell):
+            print(f"  lockup latch {name} is a {found[name]}, not a {args.lockup_cell} of any drive")
             problems += 1
     for name in sorted(set(found) - set(listed)):
         print(f"  lockup latch {name} of the netlist is not in the report")
@@ -140,8 +145,9 @@ def main():
     print("clk delay  pclk delay  result")
     for clk_delay, pclk_delay, ok in results:
         print(f"{clk_delay:6.1f} ns  {pclk_delay:7.1f} ns  {'pass' if ok else 'FAIL'}")
-    print(f"lockup latches in the netlist: {sum(found.get(name) == args.lockup_cell for name in listed)} "
-          f"{args.lockup_cell} of {len(listed)} listed")
+    family = drive_family(args.lockup_cell)
+    matching = sum(name in found and drive_family(found[name]) == family for name in listed)
+    print(f"lockup latches in the netlist: {matching} {family}_* of {len(listed)} listed")
     for chain in range(CHAINS):
         print(f"chain {chain}: {lengths[chain]} flops, {lockups[chain]} lockups")
 

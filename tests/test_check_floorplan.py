@@ -27,6 +27,14 @@ MACRO logic
   CLASS CORE ;
   SIZE 100 BY 2.72 ;
 END logic
+MACRO sky130_fd_sc_hd__inv_2
+  CLASS CORE ;
+  SIZE 1.38 BY 2.72 ;
+END sky130_fd_sc_hd__inv_2
+MACRO sky130_fd_sc_hd__buf_1
+  CLASS CORE ;
+  SIZE 1.38 BY 2.72 ;
+END sky130_fd_sc_hd__buf_1
 """
 
 CONFIG = """MACRO_HALO = 10
@@ -41,7 +49,7 @@ MAX_ROUTING_LAYER = met4
 """
 
 
-def floorplan(macros=None, pins=None, cells=463, chain_lengths=None, last_flop="chain{k}_last"):
+def floorplan(macros=None, pins=None, cells=463, chain_lengths=None, last_flop="chain{k}_last", out_path=()):
     """DEF text, and the stitch report, of a core with two SRAMs facing a channel."""
     if macros is None:
         macros = [("u_south", 50.0, CORE[1] + 40, "N"), ("u_north", 600.0, CORE[3] - 40 - MACRO[1], "FS")]
@@ -75,6 +83,9 @@ def floorplan(macros=None, pins=None, cells=463, chain_lengths=None, last_flop="
     for chain in range(8):
         components.append(f"- chain{chain}_first logic + PLACED ( {dbu(CORE[0])} {dbu(CORE[1] + 150 * ROW)} ) N ;")
         components.append(f"- chain{chain}_last logic + PLACED ( {dbu(CORE[0])} {dbu(CORE[1] + 150 * ROW)} ) N ;")
+        for step, master in enumerate(out_path):
+            components.append(f"- out{chain}_{step} sky130_fd_sc_hd__{master} + PLACED "
+                              f"( {dbu(CORE[0])} {dbu(CORE[1] + 150 * ROW)} ) N ;")
 
     def pin(name, edge, layer, use="SIGNAL"):
         along = {"west": (0, 300), "east": (die[2], 300), "south": (500, 0), "north": (300, die[3])}[edge]
@@ -92,7 +103,13 @@ def floorplan(macros=None, pins=None, cells=463, chain_lengths=None, last_flop="
     for chain in range(8):
         nets.append(f"- scan_in[{chain}] ( PIN scan_in[{chain}] ) ( chain{chain}_first SCD ) + USE SIGNAL ;")
         last = last_flop.format(k=chain)
-        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {last} Q ) + USE SIGNAL ;")
+        # Q, then the cells of out_path in order, then the port
+        driver = f"{last} Q"
+        for step, master in enumerate(out_path):
+            output = "Y" if master.startswith("inv") else "X"
+            nets.append(f"- out{chain}_net{step} ( {driver} ) ( out{chain}_{step} A ) + USE SIGNAL ;")
+            driver = f"out{chain}_{step} {output}"
+        nets.append(f"- scan_out[{chain}] ( PIN scan_out[{chain}] ) ( {driver} ) + USE SIGNAL ;")
 
     text = "\n".join([
         "VERSION 5.8 ;", "DESIGN test ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -125,6 +142,11 @@ def test_legal_floorplan_passes(tmp_path):
     assert "0 failures" in output
 
 
+def test_scan_out_through_inverter_pair_passes(tmp_path):
+    code, output = run_check(tmp_path, *floorplan(out_path=["inv_2", "inv_2", "buf_1", "buf_1"]))
+    assert code == 0, output
+
+
 @pytest.mark.parametrize("change, rule", [
     ({"pins": {"smp_data[0]": "east", "clk": "south"}}, "FAIL pins"),
     ({"macros": [("u_south", 50.0, CORE[1] + 40, "FS"), ("u_north", 600.0, CORE[3] - 240, "FS")]},
@@ -135,6 +157,8 @@ def test_legal_floorplan_passes(tmp_path):
     ({"chain_lengths": [100] * 7}, "FAIL scan"),
     ({"last_flop": "u_sync{k}.first_stage"}, "FAIL scan"),
     ({"cells": 60}, "FAIL utilization"),
+    ({"out_path": ["inv_2", "buf_1"]}, "FAIL scan"),
+    ({"out_path": ["inv_2", "inv_2", "inv_2", "buf_1"]}, "FAIL scan"),
 ])
 def test_bad_floorplan_names_its_rule(tmp_path, change, rule):
     code, output = run_check(tmp_path, *floorplan(**change))
