@@ -164,7 +164,17 @@ Hand-off views
 ==============
 
 The Makefile builds these views from the signed-off database. None of them is
-kept in the repository.
+kept in the repository. Each Liberty model is written in a session that loads
+only its own corner, because with several corners loaded the fast model takes
+the slow clock-to-output delays and hides hold misses at the chip. The models
+are written from the functional SDC without its driving cell, which would
+otherwise be counted into every arc.
+
+The block is one flat level, so its sign-off timing (both modes, three
+corners, extracted parasitics, 5% OCV) is the flat timing of the whole
+block, and no budget between levels applies inside it. The signed-off
+margins are +0.469 ns of setup at ss and +0.110 ns of hold at ff (sign-off
+of commit 4e8df6c).
 
 .. list-table::
    :header-rows: 1

@@ -153,7 +153,7 @@ chain.
 quadrant pre-rotation of the initialisation step brings the angle into +/-45
 degrees by an exact multiple of 90 degrees, sixteen unrolled stages perform the
 rotation step with one iteration each, and the gain-removal step is a
-shift-add constant multiply. Unlike the reference, our gain removal divides by
+shift-add constant multiply. Unlike the reference, the gain removal here divides by
 ``K * sqrt(2)`` instead of K, for the reason given under `Arithmetic formats`_.
 
 Notch and pulse pair

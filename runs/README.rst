@@ -91,6 +91,15 @@ first column.
      - 0
      - 0 (kit deck, flow)
      - 57,593, 46.7%
+   * - `whole sign-off <signoff.rst>`_, clean builds
+     - 4e8df6c, 9320222
+     - SIGNOFF PASS, own checks
+     - +0.469
+     - 0
+     - +0.110
+     - 0
+     - 0 (sign-off)
+     - 57,593, 46.7%
    * - `IHP reference <ihp_reference.rst>`_
      - 8d08d0f
      - synthesis, gate-level bench
@@ -100,3 +109,12 @@ first column.
      - n/a
      - n/a
      - 70,285 cells
+   * - `IHP reference <ihp_reference.rst>`_, frozen RTL
+     - 4e8df6c
+     - synthesis, gate-level bench
+     - +3.382 (ideal)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 70,495 cells

@@ -2,7 +2,7 @@ Tap count and cell count
 ========================
 
 The specification plans about 37,000 placed cells at four notch taps and
-accepts three to five taps, and we set ``NOTCH_TAPS`` to the value whose
+accepts three to five taps. ``NOTCH_TAPS`` is set to the value whose
 placed count comes nearest (review findings DR-10 and DR-7). The RTL of
 commit 869d813 was synthesized for each value with ``make count``, and the
 flow of commit 4af19a6 placed three and four taps.
