@@ -286,6 +286,20 @@ def test_fullscale_words_depend_on_saturation(monkeypatch):
     assert wrapped.expected != reference.expected
 
 
+@pytest.mark.parametrize("offset", [-1, 1])
+def test_fullscale_words_depend_on_the_coherence_edge(monkeypatch, offset):
+    reference = gen_cases.fullscale(4, 3)
+    exact = cm.cordic_vector
+
+    def shifted(x_in, y_in):
+        phase, magnitude = exact(x_in, y_in)
+        return phase, magnitude + offset
+
+    monkeypatch.setattr(cm, "cordic_vector", shifted)
+    moved = gen_cases.fullscale(4, 3)
+    assert moved.expected != reference.expected
+
+
 def test_invalid_gate_check_catches_a_valid_window():
     header = "O 61340000 0"
     good = [header, "O 00640000 0", "O 00650000 0", "O 20700123 0"]
