@@ -118,3 +118,12 @@ first column.
      - n/a
      - n/a
      - 70,495 cells
+   * - `second mutant draw <mutants_seed2.rst>`_
+     - 128c585
+     - bench, coverage, gatesim, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 and 19 of 20 caught (second draw)
