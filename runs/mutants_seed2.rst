@@ -51,8 +51,9 @@ memory (m = 1) to a 2-bit signed input, ``slot - 1`` with slot 0 or 1. For
 slot 0 the input is -1, whose bit 1 is already set. For slot 1 it is 0,
 which the mutant turns into -2. Both -1 and -2 are at most 0, as 0 is, so
 the compare, and with it the tap index, is the same for every input. A
-formal check of the extracted cone confirmed this, while the sign-off's own
-proof did not decide it within its time and leaves it as a survivor.
+one-off SAT proof of the compare's cone, which is not part of the
+repository, gave the same result. The sign-off's own proof did not decide
+it, so the command keeps it as a survivor.
 
 Mutant 102
 ----------
