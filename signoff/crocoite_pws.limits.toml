@@ -2,7 +2,7 @@
 kind = "block"
 kit = "sky130hd"
 
-# ceiling: twice the planned 37,000 cells
+# ceiling: twice the specification's estimate of 37,000 cells
 cells = 74000
 
 [limits]
@@ -93,3 +93,9 @@ max = 260
 figure = "bench_refl_latency"
 min = 2
 max = 2
+
+# Outline fixed at RTL freeze: 46% starting utilization, 3:2, 2771.96 x 1855.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 5137000
+max = 5147000
