@@ -46,7 +46,7 @@ ci-kit-cells:
 	$(PYTHON) scripts/check_kit_cells.py rtl
 
 ci-signoff:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 ci-early:
 	$(SIGNOFF_RUN) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
