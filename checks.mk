@@ -113,24 +113,42 @@ $(IHP_NETLIST): $(STAMP_DIR)/ihp_synth.sha
 ihp-synth: $(IHP_NETLIST)
 	@grep -v '^#' $(IHP_DIR)/synth/results.txt | head -5
 
-# Functional mode as sign-off reads it: scan_en and test_mode held at 0
+# Functional mode as sign-off reads it: scan_en and test_mode held at 0.
+# The netlist is timed as synthesized without wires, then placed with the
+# SRAMs in two rows and repaired, with wires estimated from the placement.
+# Clocks stay ideal in both. The placed figures decide.
+IHP_RC_FILE = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+IHP_UTILIZATION = 0.46
+IHP_PLACE_DENSITY = 0.60
+IHP_MACRO_STRIP = 40
+IHP_MACRO_GAP = 40
+IHP_MACRO_HALO = 10
+IHP_CORE_MARGIN = 10
+ihp_timing_env = $(IHP_SDC_ENV) FLOW_MODE_PINS_FREE=0 TIMING_TOP=$(DESIGN) TIMING_NETLIST=$(IHP_NETLIST) \
+    TIMING_SDC=$(IHP_SDC) TIMING_LIBERTY="$(IHP_SLOW_LIB) $(IHP_SRAM_LIBS)" TIMING_LEF="$(IHP_LEFS)" \
+    TIMING_REPORT=$(IHP_DIR)/paths
+
 ihp-timing: $(IHP_NETLIST)
 	@mkdir -p $(REPORT_DIR)
-	$(IHP_SDC_ENV) FLOW_MODE_PINS_FREE=0 TIMING_TOP=$(DESIGN) TIMING_NETLIST=$(IHP_NETLIST) TIMING_SDC=$(IHP_SDC) \
-	    TIMING_LIBERTY="$(IHP_SLOW_LIB) $(IHP_SRAM_LIBS)" TIMING_LEF="$(IHP_LEFS)" TIMING_REPORT=$(IHP_DIR)/paths \
-	    TIMING_FLOP_PATTERN='sg13g2_*df*' TIMING_BUFFER_PATTERN='sg13g2_buf_*' TIMING_MACRO_PATTERN='RM_IHPSG13_*' \
-	    $(LAYOUT_RUN) scripts/ihp_timing.tcl > $(IHP_DIR)/timing.log 2>&1 || \
+	$(ihp_timing_env) TIMING_FLOP_PATTERN='sg13g2_*df*' TIMING_BUFFER_PATTERN='sg13g2_buf_*' \
+	    TIMING_MACRO_PATTERN='RM_IHPSG13_*' $(LAYOUT_RUN) scripts/ihp_timing.tcl > $(IHP_DIR)/timing.log 2>&1 || \
 	    { tail -20 $(IHP_DIR)/timing.log; echo "FAIL IHP timing run"; exit 1; }
-	python3 scripts/timing_summary.py --log $(IHP_DIR)/timing.log --period $(IHP_PERIOD) \
+	$(ihp_timing_env) TIMING_RC_FILE=$(IHP_RC_FILE) TIMING_DONT_USE="$(IHP_DONT_USE)" \
+	    IHP_UTILIZATION=$(IHP_UTILIZATION) IHP_PLACE_DENSITY=$(IHP_PLACE_DENSITY) IHP_MACRO_STRIP=$(IHP_MACRO_STRIP) \
+	    IHP_MACRO_GAP=$(IHP_MACRO_GAP) IHP_MACRO_HALO=$(IHP_MACRO_HALO) IHP_CORE_MARGIN=$(IHP_CORE_MARGIN) \
+	    $(LAYOUT_RUN) scripts/ihp_place.tcl > $(IHP_DIR)/place.log 2>&1 || \
+	    { tail -20 $(IHP_DIR)/place.log; echo "FAIL IHP placement run"; exit 1; }
+	python3 scripts/timing_summary.py --log $(IHP_DIR)/timing.log $(IHP_DIR)/place.log --period $(IHP_PERIOD) \
 	    --label "IHP slow corner (1.08 V, 125 C)" 2>&1 | tee $(REPORT_DIR)/ihp_timing.txt; test $${PIPESTATUS[0]} -eq 0
 
-# Gate level, zero delay, every case of the bench
+# Gate level, zero delay, every run of the bench as design.json lists it
 IHP_MODELS = $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(IHP_SRAM_MACROS:%=$(IHP_KIT)/sg13g2_sram/verilog/%.v)
+IHP_BENCH_RUNS ?= design.json
 
 ihp-sim: $(IHP_NETLIST)
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite) $(SIM_GATE_FLAGS)' --define FUNCTIONAL \
-	    --source $(IHP_MODELS) $(IHP_NETLIST) tb/tb_crocoite.sv --label "IHP gate level" --work $(IHP_DIR)/sim \
-	    2>&1 | tee $(REPORT_DIR)/ihp_sim.txt; test $${PIPESTATUS[0]} -eq 0
+	    --source $(IHP_MODELS) $(IHP_NETLIST) tb/tb_crocoite.sv --design $(IHP_BENCH_RUNS) \
+	    --label "IHP gate level" --work $(IHP_DIR)/sim 2>&1 | tee $(REPORT_DIR)/ihp_sim.txt; test $${PIPESTATUS[0]} -eq 0

@@ -29,16 +29,10 @@ dict for {master count} $counts {
 }
 puts "TIMING cells [llength [get_cells *]] flops $flops buffers $buffers macros $macros"
 
-# Worst slack and failing endpoints of each path group
-proc report_groups {stage} {
-    foreach group {clk pclk {path delay} asynchronous} {
-        set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
-        set slack [expr {[llength $worst] ? [format %.3f [get_property [lindex $worst 0] slack]] : "none"}]
-        set failing [find_timing_paths -path_delay max -path_group [list $group] -slack_max 0 \
-            -group_path_count 100000 -endpoint_path_count 1]
-        puts "TIMING $stage group [string map {{ } _} $group] wns $slack failing [llength $failing]"
-    }
-}
+# Recovery and removal of the reset pins
+set sta_recovery_removal_checks_enabled 1
+source [file join [file dirname [info script]] ihp_report.tcl]
+
 foreach clock {clk pclk} {
     puts "TIMING clock $clock period [format %.3f [get_property [get_clocks $clock] period]]"
 }
