@@ -13,10 +13,12 @@ the radar also passes through the block in two register stages.
 The block is one flat level, ``crocoite_pws``, on sky130 high-density cells
 (``sky130_fd_sc_hd``) with OpenRAM SRAM macros. The core clock is 80 MHz at the
 ss corner (1.60 V, 100 C). The number of notch taps, ``NOTCH_TAPS``, is a
-parameter of the top (3 to 5, planned 4, chosen 3 by the placed count). At 4 taps the block holds nine macros,
-and the specification estimates about 37,000 placed cells. The same RTL is
-synthesized for IHP SG13G2 as a reference. The ports, registers and their timing
-are specified in the interface specification, which this plan does not repeat.
+parameter of the top. The specification plans four taps (nine macros, about
+37,000 placed cells) and accepts three to five. The frozen design has three
+taps and eight macros, and its netlist has 51,121 synthesized and 57,593
+placed cells (see `Size of the frozen design`_). The same RTL is synthesized
+for IHP SG13G2 as a reference. The ports, registers and their timing are
+specified in the interface specification, which this plan does not repeat.
 
 Dwell structure
 ===============
@@ -36,8 +38,8 @@ output, and the next block overwrites whatever it left in the memories.
 
 Within a block the first ``NOTCH_TAPS - 1`` pulses only fill the notch history.
 The power sum starts with pulse ``NOTCH_TAPS - 1`` and the lag-one sum with the
-pulse after it. For example, with N = 32 and four taps, pulses 0 to 2 fill the
-history, R0 sums 29 pulses (3 to 31) and R1 sums 28 pulses (4 to 31). The last
+pulse after it. For example, with N = 32 and three taps, pulses 0 and 1 fill the
+history, R0 sums 30 pulses (2 to 31) and R1 sums 29 pulses (3 to 31). The last
 gate of pulse N - 1 closes the block and starts the dwell-end pass over all 256
 gates.
 
@@ -58,65 +60,51 @@ input, so a pulse takes 3.2 us of each pulse interval.
 
 .. list-table:: Units, in data-flow order
    :header-rows: 1
-   :widths: 18 52 18 12
+   :widths: 20 56 24
 
    * - Unit
      - Computes
      - Memories
-     - Cells (plan estimate)
    * - ``stream_in``
      - Takes samples and tags, checks the framing, binds a parameter set to
        each block, applies back-pressure between pulses
      -
-     - 800
    * - ``clutter_predictor``
      - Predicted clutter phase of each sample, from ground speed, tilt,
        azimuth, the depression curve at the gate and the bias table
      - bias table in registers
-     - 4,500
    * - ``cordic_rotate``
      - Derotates the sample by the predicted phase
      -
-     - 4,500
    * - ``notch_filter``
      - Slow-time FIR with ``NOTCH_TAPS`` real taps, forwards y(n) and y(n-1)
-     - ``u_hist0`` .. ``u_hist{T-2}``, ``u_prev``
-     - 8,500
+     - ``u_hist[0]`` .. ``u_hist[T-2]``, ``u_prev``
    * - ``pulse_pair``
      - R0 and R1 per gate by read-modify-write
      - ``u_pp_r0``, ``u_pp_r1re``, ``u_pp_r1im``
-     - 6,500
    * - ``dwell_end`` with ``cordic_vector``
      - Phase and magnitude of R1, power and coherence checks, dual-PRF
        unfolding, velocity map writes
      - ``u_prfa``, writes ``u_vmap``
-     - 7,000
    * - ``ffactor``
      - Range gradient of velocity over four beams, windowed F-factor, hazard
        flags
      - reads ``u_vmap``
-     - 2,500
    * - ``alert_tracker``
      - Sector alerts across scans with raise and clear counts
      -
-     - 500
    * - ``alert_out``
      - Output FIFO of four words
      -
-     - 800
    * - ``apb_bridge``, ``registers``
      - APB slave, clock-domain handshake, both parameter sets
      -
-     - 2,000
    * - ``refl_pipe``
      - Two register stages of the reflectivity bus
      -
-     - 420
-   * - added by the layout
-     - Port buffers (about 460), bus repeaters (137 or more), clock tree
-       (about 400)
-     -
-     - 1,000
+
+The cells of each unit in the frozen netlist are listed under `Size of the
+frozen design`_.
 
 stream_in
 ---------
@@ -214,7 +202,7 @@ Unit latencies
 --------------
 
 The latencies below are read from the RTL and its unit benches (commit
-fc52146).
+fc52146). The frozen RTL changes no pipeline stage after that commit.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +359,10 @@ high, so shifting cannot write a memory.
    * - Instance
      - Macro (sky130)
      - Contents
-   * - ``u_hist0`` .. ``u_hist{T-2}``
+   * - ``u_hist[0]``, ``u_hist[1]``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - rotated samples {Q, I} of the last ``NOTCH_TAPS - 1`` pulses
+     - rotated samples {Q, I} of the last ``NOTCH_TAPS - 1`` pulses (two at
+       three taps)
    * - ``u_prev``
      - same
      - notch output y(n-1) {Q, I}
@@ -391,8 +380,10 @@ high, so shifting cannot write a memory.
      - four beams of 256 velocities. Slot s is at address
        ``{s[1], g}``, bits 15:0 for even s and 31:16 for odd s
 
-The IHP reference uses ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
-``RM_IHPSG13_2P_512x32_c2_bm_bist``.
+At three taps there are seven 256x32 macros and one 512x32 macro. The IHP
+reference uses ``RM_IHPSG13_2P_256x32_c2_bm_bist`` and
+``RM_IHPSG13_2P_512x32_c2_bm_bist``, and the port note from IHP SG13G2 to
+sky130 maps each memory pin by pin.
 
 The hazards and how the design keeps clear of them:
 
@@ -478,16 +469,22 @@ release after two edges), which passes the reset pin straight through in
 
 Clock gates sit behind the ``clock_gate`` wrapper (sky130
 ``sky130_fd_sc_hd__sdlclkp_1``, IHP ``sg13g2_slgcp_1``), with ``scan_en`` as the
-test enable. They gate the bus data stages (loaded only with a valid word), each
-register word on write, and the dwell-end and F-factor units while idle.
+test enable. The frozen netlist has 84 of them. Two gate the bus data stages
+(loaded only with a valid word), and 82 gate the words of the two parameter
+sets on write (14 parameter words, three taps, eight depression points and 16
+bias entries in each set). The dwell-end and F-factor units are not gated.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, balanced
-in length within 10%. The flow swaps flops for scan flops after the floorplan
-and stitches the chains by location after the first global placement. Where a
-chain passes from the ``clk`` domain to the ``pclk`` domain it goes through a
-lockup latch, because the two clocks are separate trees even when they come
-from one tester source. No chain ends on the first flop of a synchronizer, to
-avoid a scan output that follows an asynchronous input during capture.
+in length within 10%. In the layout of commit d98a319 (``make layout``, scan
+chain report) the 12,224 flops form chains of 1,525 to 1,531 flops, a spread
+of 0.4%. The flow swaps flops for scan flops after the floorplan and stitches
+the chains by location after the first global placement. Where a
+chain passes between the ``clk`` and ``pclk`` domains it goes through a lockup
+latch, because the two clocks are separate trees even when they come from one
+tester source. Chains 1 and 2 each pass into the ``pclk`` flops and back, so
+the layout has four lockup latches. No chain ends on the first flop of a
+synchronizer, to avoid a scan output that follows an asynchronous input during
+capture.
 
 Timing budgets
 ==============
@@ -507,7 +504,7 @@ also checked at the fast corner, with 50 ps uncertainty.
      - 12.5 - 0.38 (uncertainty) - about 1.37 (scan flop: ``sdfxtp_1``
        clock to Q 0.85 with derate, setup 0.52) - about 0.6 (OCV)
    * - SRAM read to capture flop
-     - 6.25 ns (estimate)
+     - 6.25 ns
      - half a period, from the falling edge at which read data starts to the
        next rising edge. The macro's ``dout`` timing exists at the typical
        corner only and is derated by 10%.
@@ -535,7 +532,11 @@ CORDIC stage holds one iteration. The crossing bound is one core period
 because the synchronized request reaches the core registers at least one
 period after the held words were launched, and the acknowledge is slower still.
 Until routing, placed timing is held to within 5% of the period (WNS no worse
-than -0.6 ns), with scan flops, clock gates, OCV and uncertainty included.
+than -0.6 ns), with scan flops, clock gates, OCV and uncertainty included. The
+signed-off layout meets every budget, with a worst setup slack of +0.469 ns (ss,
+func, inside the derotator's CORDIC pipeline) and a worst hold slack of +0.110
+ns (ff), as the run record Whole sign-off from a clean build gives in its
+section Timing.
 
 Outline and floorplan
 =====================
@@ -546,9 +547,10 @@ Outline
 Utilization is counted as sign-off counts it: standard cells (with scan flops
 and taps) plus macros, over the core area. It is measured at the floorplan,
 after the scan swap and tap insertion, and the outline is sized so that it
-starts at 46%. The figures below are the plan's estimate at four taps. At RTL
-freeze they are replaced by those of the frozen netlist, and the outline joins
-the sign-off limits.
+starts at 46%. The outline was fixed at RTL freeze from the three-tap netlist
+and is now a goal of the sign-off limits. The areas below are those of the
+frozen netlist, taken from the layout's scan-swap stage (``make layout``,
+commit d98a319) and the macro LEF.
 
 .. list-table::
    :header-rows: 1
@@ -557,37 +559,41 @@ the sign-off limits.
    * - Item
      - Area
      - Source
-   * - eight 256x32 macros, 479.78 x 397.5 um each
-     - 1.526 mm2
+   * - seven 256x32 macros, 479.78 x 397.5 um each
+     - 1.3350 mm2
      - macro LEF
    * - one 512x32 macro, 683.1 x 416.54 um
-     - 0.285 mm2
+     - 0.2845 mm2
      - macro LEF
-   * - standard cells after the scan swap
-     - about 0.49 mm2
-     - unit table, estimate
-   * - taps, about 1.6% of the row area
-     - about 0.05 mm2
-     - estimate
-   * - total at 46%
-     - about 2.35 mm2
+   * - 51,121 standard cells after the scan swap
+     - 0.6375 mm2
+     - scan-swap stage
+   * - 43,554 taps
+     - 0.0545 mm2
+     - scan-swap stage
+   * - total
+     - 2.3115 mm2
      -
 
-The core is then ``2.35 / 0.46 = 5.1 mm2``. At 3:2 with the long side west to
-east it is ``sqrt(1.5 x 5.1) = 2.77 mm`` by 1.85 mm.
+The core is 2751.72 um by 1833.28 um (5.045 mm2, 3:2, long side west to
+east), so utilization starts at ``2.3115 / 5.045 = 45.8%``. The floorplan check
+gives the same 45.8% on the signed-off layout (run record Whole sign-off from a
+clean build, section Own checks). The die adds about 10 um on each side and is
+2771.96 um by 1855.04 um (5.142 mm2). Placement, repair and the clock trees
+raise utilization to 46.7% in the routed layout.
 
 Floorplan
 ---------
 
 The macros stand in two rows along the north and south core edges and face a
-central channel of about 950 um (``1850 - 2 x 40 - 397.5 - 416.5``), which holds
-the logic and the bus. Each row keeps a strip of 40 um from the core edge, which
-serves the macros' outer pins and keeps taps in every row, and the macros stand
-60 um apart. The north row is mirrored, so both rows turn their read port
-(``dout1``, ``addr1``) towards the channel and their write port towards the
-strip.
+central channel, which holds the logic and the bus. In the routed layout the
+channel is 952 um high, and 931 um beside ``u_vmap``. Each row keeps a strip of
+40 um from the core edge, which serves the macros' outer pins and keeps taps in
+every row, and the macros stand 60 um apart. The north row is mirrored, so both
+rows turn their read port (``dout1``, ``addr1``) towards the channel and their
+write port towards the strip.
 
-.. list-table:: Macro rows at four taps
+.. list-table:: Macro rows at three taps
    :header-rows: 1
    :widths: 12 58 30
 
@@ -595,8 +601,8 @@ strip.
      - Macros, west to east
      - Length
    * - south
-     - ``u_hist0``, ``u_hist1``, ``u_hist2``, ``u_prev``, ``u_pp_r0``
-     - 5 x 479.78 + 4 x 60 = 2,639 um
+     - ``u_hist[0]``, ``u_hist[1]``, ``u_prev``, ``u_pp_r0``
+     - 4 x 479.78 + 3 x 60 = 2,099 um
    * - north
      - ``u_pp_r1re``, ``u_pp_r1im``, ``u_prfa``, ``u_vmap``
      - 3 x 479.78 + 683.1 + 3 x 60 = 2,302 um
@@ -607,14 +613,11 @@ APB pins and the bridge. The logic follows the data from west to east:
 the F-factor unit and ``alert_out``. The bus keeps a corridor along one side of
 the channel, with stage A at the west pins and stage B at the east pins.
 
-At ``NOTCH_TAPS = 5`` there are ten macros. A south row of six 256x32 macros
-would need 3,179 um, and a north row with ``u_vmap`` upright 2,842 um. The
-five-tap core, estimated at about 2,835 um by 1,890 um, leaves about 2,755 um
-between its strips. The ten macros are therefore arranged as follows. The south
-row holds ``u_hist0`` to ``u_hist3`` and ``u_prev`` (2,639 um). The north row
-holds ``u_pp_r0``, ``u_pp_r1re``, ``u_pp_r1im`` and ``u_prfa``, and ``u_vmap``
-turns R90 at the north-east corner. The north row is then
-4 x 479.78 + 4 x 60 + 416.54 = 2,576 um long.
+Nine macros, at four taps, still fit the same two rows. Ten, at five taps, do
+not: the floorplan script then moves ``u_pp_r0`` to the north row and turns
+``u_vmap`` R90 into the north-east corner. That floorplan was built and passed
+the floorplan check, but the power grid could not reach the turned macro's
+supply bars, as the run record Tap count and cell count describes.
 
 Pins
 ----
@@ -648,14 +651,17 @@ Power grid and IR drop
 The grid has met1 rails along the rows, vertical met4 straps and horizontal met5
 straps. The met5 straps cross the macros and drop to their met4 supply pins
 (``vccd1``, ``vssd1``). The block's supply pins are the met5 strap ends on the
-west and east edges, and the IR analysis feeds the grid only there. Each SRAM
-counts 5 mW, and the plan's estimate for the whole block is about 95 mW, or
-53 mA a rail at 1.80 V.
+west and east edges, and the IR analysis feeds the grid only there. The
+sign-off limits give each SRAM 5 mW (``power.macro_mw``). The sign-off's
+workload run at the typical corner gives 143.0 mW for the block (66.2 mW in
+the SRAMs, 18.7 mW in the clock trees), or 79 mA a rail at 1.80 V.
 
 The static drop is held to 3% of the supply on each rail, which is
 ``0.03 x 1.80 V = 54 mV``. In a hierarchy this limit is shared between the
 levels, because their drops add. Crocoite-PWS is one flat level, so it has the
-whole 54 mV, measured from its supply pins.
+whole 54 mV, measured from its supply pins. The signed-off layout drops 12.6 mV
+(0.70%) on VDD and 11.9 mV (0.66%) on VSS, as the run record Whole sign-off
+from a clean build gives in its section Physical and electrical.
 
 Choice of NOTCH_TAPS
 ====================
@@ -664,14 +670,16 @@ Choice of NOTCH_TAPS
 multiplier pair per component. The specification plans 4 taps and about 37,000
 cells and accepts 3 to 5 (8 to 10 macros, roughly 35,000 to 39,000 cells). The
 count that decides is the placed one (no taps or fill), which includes the
-layout's line of the unit table. At four taps the unit table gives about 39,000
-placed cells, so the choice is not clear from the estimate. Each candidate is
-synthesized and placed at full size, and ``NOTCH_TAPS`` is set to the value
-whose placed count comes nearest 37,000.
+cells that the layout adds. The plan's first unit estimates gave about 39,000
+placed cells at four taps, so the choice was not clear from the estimate. Each
+candidate was synthesized and placed at full size, and ``NOTCH_TAPS`` is set to
+the value whose placed count comes nearest 37,000.
 
-The counts below come from the RTL of commit 869d813 (runs/tap_count.rst).
-Every value lies about 1.5 times above the estimate, so three taps comes
-nearest and is the top's default.
+The counts below come from the RTL of commit 869d813 (run record Tap count and
+cell count). Every value lies about 1.5 times above the estimate, and no unit
+was cut or padded to meet it. Three taps comes nearest and is the top's
+default. The frozen netlist at three taps has 51,121 synthesized and 57,593
+placed cells, as the next section gives.
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +702,211 @@ nearest and is the top's default.
      - 57,355
      - not placed
 
+Size of the frozen design
+=========================
+
+The planned size is now the measured one. At three taps the frozen netlist has
+51,121 synthesized cells (50,809 without buffers and ties) and the routed
+layout 57,593 placed cells (no taps or fill), from the clean build of commit
+9320222 (run record Whole sign-off from a clean build, section Physical and
+electrical). The layout adds the port and repair buffers, hold buffers, the
+clock trees, 124 antenna diodes and the four lockup latches. The
+specification's estimate of about 37,000 placed cells was for four taps.
+
+The first estimate was low mainly in registers: the unrolled CORDIC stages
+(3,390 flops in ``u_cordic_rotate`` and in the ``cordic_vector`` of
+``u_dwell_end``), the double-buffered parameter sets (2,052 flops in
+``u_registers``) and the 26 pipelined multipliers (1,879 flops) hold 7,321 of
+the 12,224 flops, and the four units that contain most of them
+(``u_dwell_end``, ``u_clutter_predictor``, ``u_registers``,
+``u_cordic_rotate``) have 31,383 of the 51,121 cells.
+
+The locked ``cells = 74000`` of the sign-off limits is not the planned size. It
+is a ceiling on growth, twice the specification's first estimate, and the size
+check allows 1.5 times it, so synthesis is held under 111,000 cells.
+
+The table below was generated by ``scripts/unit_cells.py`` from the frozen
+netlist ``build/synth/netlist.v`` of the build of commit d98a319 (frozen RTL of
+commit cf93ae0), which has the same 51,121 cells as the clean build of commit
+9320222::
+
+   python3 scripts/unit_cells.py build/synth/netlist.v --liberty \
+       $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+       build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+       build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+
+Synthesis keeps hierarchical names only on registers, clock gates and macros,
+so the script gives every other cell the unit whose registers, macros or
+output ports it feeds. A cell that feeds several units goes to the one unit
+whose registers drive it, where that unit is among them (137 cells), and
+otherwise to the top-level glue (88 cells, many of them buffers of nets that
+reach several units). The glue also holds the ties on ``scan_out``. A
+memory's row holds its macro, the read-data register and the select gates
+beside it. The script fails on any line it cannot read and on any cell that
+feeds nothing.
+
+.. list-table:: Synthesized cells by unit, frozen netlist
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+     - SRAMs
+     - Buffers and ties
+   * - ``u_dwell_end``
+     - 11,724
+     - 2,841
+     - 0
+     - 0
+     - 57
+   * - ``u_clutter_predictor``
+     - 6,783
+     - 1,567
+     - 0
+     - 0
+     - 9
+   * - ``u_registers``
+     - 6,632
+     - 2,236
+     - 82
+     - 0
+     - 80
+   * - ``u_ffactor``
+     - 6,529
+     - 1,293
+     - 0
+     - 0
+     - 41
+   * - ``u_cordic_rotate``
+     - 6,244
+     - 1,678
+     - 0
+     - 0
+     - 33
+   * - ``u_notch_filter``
+     - 5,681
+     - 940
+     - 0
+     - 0
+     - 12
+   * - ``u_pulse_pair``
+     - 5,490
+     - 769
+     - 0
+     - 0
+     - 24
+   * - ``u_alert_out``
+     - 664
+     - 135
+     - 0
+     - 0
+     - 7
+   * - ``u_stream_in``
+     - 414
+     - 129
+     - 0
+     - 0
+     - 2
+   * - ``u_refl_pipe``
+     - 276
+     - 274
+     - 2
+     - 0
+     - 0
+   * - ``u_apb_bridge``
+     - 188
+     - 87
+     - 0
+     - 0
+     - 4
+   * - ``u_alert_tracker``
+     - 147
+     - 32
+     - 0
+     - 0
+     - 0
+   * - ``u_vmap``
+     - 34
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_prev``
+     - 34
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_pp_r0``
+     - 33
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_hist[1].u_mem``
+     - 33
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_hist[0].u_mem``
+     - 33
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_pp_r1im``
+     - 32
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_pp_r1re``
+     - 32
+     - 32
+     - 0
+     - 1
+     - 0
+   * - ``u_prfa``
+     - 19
+     - 17
+     - 0
+     - 1
+     - 0
+   * - ``u_core_reset``
+     - 2
+     - 2
+     - 0
+     - 0
+     - 0
+   * - top-level glue
+     - 97
+     - 0
+     - 0
+     - 0
+     - 43
+   * - total
+     - 51,121
+     - 12,224
+     - 84
+     - 8
+     - 312
+
 IHP reference
 =============
 
 The same RTL with the IHP wrappers is synthesized at the IHP slow corner (1.08
 V, 125 C), timed after synthesis at 80 MHz with the same constraints, and must
-pass the whole testbench at gate level. IHP memories give read data after the
-rising edge, so the two-cycle wrapper latency holds on both kits.
+pass the testbench at gate level. IHP memories give read data after the rising
+edge, so the two-cycle wrapper latency holds on both kits. On the frozen RTL
+the reference has 70,495 cells (12,224 flops, 8 SRAMs). Placed, with wires
+estimated from the placement and ideal clocks, its setup slack is +0.940 ns on
+``clk`` and +8.389 ns on the reset recovery paths (+3.382 ns on ``clk``
+without wires), and all twelve runs of the bench pass at gate level (run
+record IHP SG13G2 reference). The port note from IHP
+SG13G2 to sky130 lists each memory, clock cell and constraint that differs
+between the kits.
 
 RTL freeze
 ==========
@@ -709,5 +915,6 @@ The RTL is frozen at commit cf93ae0. From there on an RTL change needs a
 reason from a report, a review or a failing test. The frozen netlist at
 three taps gives a core of 2751.72 um by 1833.28 um (5.045 mm2, 3:2, long
 side west to east) inside a die of 2771.96 um by 1855.04 um (5.142 mm2),
-with a starting utilization of 46.3% counted as sign-off counts it (cells
-with scan flops and taps, plus the eight SRAMs, over the core).
+with a starting utilization of 45.8% counted as sign-off counts it (cells
+with scan flops and taps, plus the eight SRAMs, over the core) and 46.7% in
+the routed layout (see `Outline`_).
