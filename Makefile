@@ -147,21 +147,34 @@ check-floorplan:
 -include flow/route.mk
 -include checks.mk
 -include ci.mk
+-include reports.mk
+-include proofs.mk
+-include density.mk
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks. The configuration names
-# files under build/, so this runs with the default BUILD. Every part runs,
-# and the target fails if any did.
+# files under build/, so this runs with the default BUILD. The own checks run
+# beside the sign-off command, and those that read its reports after it.
+# Every part runs, and the target fails if any did.
 SIGNOFF_OUT = $(BUILD)/signoff/crocoite_pws
+SIGNOFF_LOG = $(BUILD)/signoff/crocoite_pws.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 OWN_CHECKS = scan-sim xcheck ihp-timing ihp-sim check-floorplan
+OWN_CHECKS_AFTER = 
 
 .PHONY: signoff
 signoff: layout views
+	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@failed=0; \
-	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed=1; \
+	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(LAYOUT_DIR)/6_final.def || { echo "signoff: $$check failed"; failed=1; }; \
+	done; \
+	wait $$signoff_pid || failed=1; \
+	cat $(SIGNOFF_LOG); \
+	for check in $(OWN_CHECKS_AFTER); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
 

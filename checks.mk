@@ -2,7 +2,7 @@
 
 include tools/sim.mk
 
-.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults ihp-synth ihp-timing ihp-sim
+.PHONY: scan-sim scan-sim-faults xcheck xcheck-faults equiv-final ihp-synth ihp-timing ihp-sim
 
 KIT_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
@@ -77,6 +77,10 @@ xcheck-faults:
 	    $(xcheck_run) --test workload --work $(XCHECK_FAULT_DIR)/refl_valid \
 	    --replace rtl/refl_pipe.sv=$(XCHECK_FAULT_DIR)/refl_valid/refl_pipe.sv; \
 	} 2>&1 | tee $(REPORT_DIR)/xcheck_faults.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the final routed netlist with the RTL
+equiv-final:
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/6_final.v
 
 # IHP SG13G2 reference: the same RTL with the IHP wrappers, at the slow corner
 IHP_DIR = $(BUILD)/ihp

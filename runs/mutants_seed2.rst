@@ -46,14 +46,27 @@ fails if a steady gate passes the test by less than 1,000.
 Mutant 5
 --------
 
-At ``NOTCH_TAPS`` = 3 synthesis reduces the compare of the second history
-memory (m = 1) to a 2-bit signed input, ``slot - 1`` with slot 0 or 1. For
-slot 0 the input is -1, whose bit 1 is already set. For slot 1 it is 0,
-which the mutant turns into -2. Both -1 and -2 are at most 0, as 0 is, so
-the compare, and with it the tap index, is the same for every input. A
-one-off SAT proof of the compare's cone, which is not part of the
-repository, gave the same result. The sign-off's own proof did not decide
-it, so the command keeps it as a survivor.
+At ``NOTCH_TAPS`` = 3 the mutant draw reads the compare of the second
+history memory (m = 1) as a 2-bit signed input, ``slot - 1`` with slot 0 or
+1. For slot 0 the input is -1, whose bit 1 is already set. For slot 1 it is
+0, which the mutant turns into -2. Both -1 and -2 are at most 0, as 0 is, so
+the compare, and with it the tap index, is the same for every input. The
+sign-off's own proof did not decide it within its limit, so the command
+keeps it as a survivor.
+
+``make lag-proof`` now keeps the proof. It reads ``notch_filter`` at three
+taps with Yosys as the mutant draw does, finds that compare (the only
+``$le`` of line 42 with a 2-bit input), holds bit 1 of its input at 1 in a
+copy and proves the copy equal to the original at every output and register
+input, with every register output left free. It fails if the compare is not
+found once or if any point stays unproved. As a test of the proof, bit 0
+held at 1 must fail it, and does: the 16 bits of the tap register for
+memory 1 stay unproved. ::
+
+    lag compare: cell $24, bit 1 of A held by const1
+      Of those cells 1704 are proven and 0 are unproven.
+      ERROR: Found 16 unproven $equiv cells in 'equiv_status -assert'.
+    rejected lag compare, bit 0 held at 1
 
 Mutant 102
 ----------
@@ -71,6 +84,18 @@ only lengthens that wait, a framing break ends a block without a last
 sample, and a core reset clears the stream, the start pipeline and
 ``dwell_end`` together. The mutant and the RTL therefore hold the same
 register values in every reachable state.
+
+The argument is now checked in simulation. A small module bound into
+``dwell_end`` (tb/dwell_end_check.sv) raises an error when ``pass_start`` is
+asserted outside IDLE. It is bound from a file of its own and is not part of
+the sign-off's bench, because that bench may not reach inside ``dut`` and
+also runs on netlists, where ``dwell_end`` does not exist. ``make
+start-check`` runs the twelve runs of design.json on the RTL with it, and
+all pass. It then runs them on a copy of ``stream_in`` without the hold on
+``smp_ready`` (``pass_owed`` is never set), where ``backpressure`` starts a
+pass while ``dwell_end`` is still running and the check fires::
+
+    ERROR: tb/dwell_end_check.sv:15: dwell_end: pass_start asserted in state 2, not IDLE
 
 Results
 -------
@@ -92,3 +117,9 @@ With the bench of commit 128c585, the sign-off checks that read the bench
 (``--only lock,design,bench,coverage,mutants,gatesim``) passed again on the
 routed layout of commit 9320222: twelve runs, 100% of lines and branches,
 and every run at gate level on the synthesized and final netlists.
+
+The second draw was run again on 22 December 2026 at commit 8b78653, whose
+bench is that of commit 128c585. It gave 29 of 30 and 19 of 20 with the same
+two survivors, 5 and 102. The proof and the bound check above do not change
+that count, since the sign-off judges only what its own bench and proof
+show.

@@ -1,5 +1,8 @@
 include = "signoff/crocoite_pws.limits.toml"
 design = "design.json"
+# The rtl check's solver stops at its time-out on the multipliers' partial
+# products, so every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/synth/netlist.v"

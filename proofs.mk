@@ -1,0 +1,39 @@
+# Proofs behind the survivors of the second mutant draw
+
+.PHONY: lag-proof start-check
+
+PROOF_DIR = $(BUILD)/proofs
+
+# Mutant 5: bit 1 of the lag compare's input held at 1 changes nothing at
+# NOTCH_TAPS = 3, and bit 0 held at 1 must be found to change tap_hist.
+lag_proof = env LAG_WORK=$(PROOF_DIR)/lag yosys -c scripts/notch_lag_proof.tcl
+
+lag-proof:
+	@mkdir -p $(PROOF_DIR) $(REPORT_DIR)
+	{ LAG_BIT=1 LAG_MODE=const1 $(lag_proof) > $(PROOF_DIR)/lag_bit1.log 2>&1 || \
+	      { grep -E 'ERROR|unproven' $(PROOF_DIR)/lag_bit1.log; echo "FAIL lag compare: bit 1 held at 1 is not proved harmless"; exit 1; }; \
+	  grep -E '^(lag compare|  Of those)' $(PROOF_DIR)/lag_bit1.log; \
+	  $(expect_fail) --name "lag compare, bit 0 held at 1" --log $(PROOF_DIR)/lag_bit0.log \
+	      --expect 'unproven \$$equiv cells in .equiv_status -assert' --show '^(lag compare.*|ERROR.*)$$' -- env LAG_BIT=0 LAG_MODE=const1 $(lag_proof); \
+	} 2>&1 | tee $(REPORT_DIR)/lag_proof.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Mutant 102: every bench case on the RTL with a check bound into dwell_end
+# that pass_start never comes outside IDLE. Without the hold on smp_ready
+# (stream_in never owes a PRF B pass) the check must fire.
+START_CHECK = tb/dwell_end_check.sv
+START_DIR = $(PROOF_DIR)/start
+START_FAULT = $(START_DIR)/no_hold/stream_in.sv
+start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)' --define $(KIT_DEFINES) \
+    --source $(KIT_MODELS) $(SRAM_MODELS)
+
+start-check:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/rtl_fault.py --source rtl/stream_in.sv --drop "pass_owed <= 1'b1;" --output $(START_FAULT)
+	{ $(start_run) $(RTL_SOURCES) tb/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
+	      --work $(START_DIR)/rtl && \
+	  $(expect_fail) --name "stream_in without the PRF B hold" --log $(START_DIR)/no_hold.txt --expect '^FAIL ' -- \
+	      $(start_run) $(patsubst rtl/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) tb/tb_crocoite.sv $(START_CHECK) \
+	      --label "RTL without the PRF B hold" --work $(START_DIR)/no_hold && \
+	  { grep -l 'dwell_end: pass_start asserted' $(START_DIR)/no_hold/*.log || \
+	      { echo "FAIL start check: the faulty RTL failed the bench, but not the start check"; exit 1; }; }; \
+	} 2>&1 | tee $(REPORT_DIR)/start_check.txt; test $${PIPESTATUS[0]} -eq 0
