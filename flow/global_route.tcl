@@ -23,9 +23,11 @@ estimate_parasitics -global_routing
 report_corners "global route" timing_grt.txt
 
 # Repair what the routes cost, then route the touched nets again
+# Routing the clock adds skew, so hold is repaired back to its margin here
+# as well, and not only when it fails.
 set missed 0
 foreach scene [scenes] {
-    if {[lindex [corner_slack $scene max] 0] < 0 || [lindex [corner_slack $scene min] 0] < 0} {
+    if {[lindex [corner_slack $scene max] 0] < 0 || [lindex [corner_slack $scene min] 0] < [env_setting HOLD_MARGIN]} {
         set missed 1
     }
 }
