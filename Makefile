@@ -159,8 +159,9 @@ check-floorplan:
 SIGNOFF_OUT = $(BUILD)/signoff/crocoite_pws
 SIGNOFF_LOG = $(BUILD)/signoff/crocoite_pws.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
-OWN_CHECKS = scan-sim xcheck ihp-timing ihp-sim check-floorplan
-OWN_CHECKS_AFTER = 
+OWN_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim check-floorplan density lag-proof start-check \
+    clock-insertion lef-pins
+OWN_CHECKS_AFTER = handoff-timing handoff-timing-faults risk-paths
 
 .PHONY: signoff
 signoff: layout views
@@ -179,6 +180,7 @@ signoff: layout views
 	exit $$failed
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEW_DIR) $(BUILD)/count
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(VIEW_DIR) $(BUILD)/count \
+	    $(HANDOFF_DIR) $(BUILD)/handoff_check
 
 FORCE:

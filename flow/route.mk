@@ -8,7 +8,7 @@ export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS CLOCK
 export SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN GRT_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
 export DRT_END_ITERATION FILL_CELLS HANDOFF_DIR SCAN_ENABLE_FANOUT PADDED_CELLS
 
-.PHONY: cts route final gds views layout clocks
+.PHONY: cts route final gds views layout clocks handoff-timing handoff-timing-faults
 
 # Stages, each from the saved result of the one before
 ROUTE_STAGES = 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_fill 6_final
@@ -62,44 +62,141 @@ $(GDS_FILE): $(STAMP_DIR)/gds.sha
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --out $@ \
 	    2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
-# Hand-off views: a timing model per corner, each in a session of its own,
-# the abstract, the netlist, the parasitics and the constraints
-VIEW_CORNERS = slow typical fast
-slow_VIEW_LIB = $(SLOW_LIB)
-typical_VIEW_LIB = $(TYPICAL_LIB)
-fast_VIEW_LIB = $(FAST_LIB)
+# Hand-off views
+# Every view is built from the final database into one folder, with a
+# manifest of their checksums and the commit.
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift
+ss_VIEW_LIB = $(SLOW_LIB)
+tt_VIEW_LIB = $(TYPICAL_LIB)
+ff_VIEW_LIB = $(FAST_LIB)
+ss_RC_RULES = $(RC_RULES_SLOW)
+tt_RC_RULES = $(RC_RULES_TYPICAL)
+ff_RC_RULES = $(RC_RULES_FAST)
+ss_CORNER_NAME = ss_100C_1v60
+tt_CORNER_NAME = tt_025C_1v80
+ff_CORNER_NAME = ff_n40C_1v95
+KIT_SRAM_LIBS = $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+SDC_HELPER = /opt/signoff/sdc.tcl
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-$(HANDOFF_DIR)/view.sdc: $(FLOW_SDC)
+# Parasitics
+# The router's own extraction gave about 20% more capacitance a net than
+# OpenRCX with the same rules, and the platform's technology LEF leaves the
+# vias without resistance. The hand-off takes OpenRCX on the final DEF, with
+# the via resistance of the kit's nominal technology LEF at every corner.
+VIA_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_final.def scripts/handoff_extract.tcl $(SRAM_LEFS)
+	@mkdir -p $(@D) $(LOG_DIR)
+	EXTRACT_DEF=$< EXTRACT_RULES=$($*_RC_RULES) EXTRACT_SPEF=$@ VIA_RESISTANCE_LEF=$(VIA_RESISTANCE_LEF) \
+	    $(HANDOFF_OPENROAD) scripts/handoff_extract.tcl > $(LOG_DIR)/handoff_extract_$*.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/handoff_extract_$*.log; exit 1; }
+
+# Timing models, each corner in a session of its own, and the abstract
+$(LAYOUT_DIR)/view.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.%.spef $(HANDOFF_DIR)/view.sdc flow/views.tcl
-	FLOW_MODE_PINS_FREE=0 VIEW_CORNER=$* VIEW_LIB=$($*_VIEW_LIB) VIEW_SPEF=$(LAYOUT_DIR)/6_final.$*.spef \
-	    VIEW_SDC=$(HANDOFF_DIR)/view.sdc STAGE_INPUT=$(LAYOUT_DIR)/6_final.odb $(LAYOUT_RUN) flow/views.tcl \
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(LAYOUT_DIR)/view.sdc flow/views.tcl
+	FLOW_MODE_PINS_FREE=0 VIEW_CORNER=$* VIEW_LIB=$($*_VIEW_LIB) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
+	    VIEW_SDC=$(LAYOUT_DIR)/view.sdc VIEW_LEF=$(if $(filter tt,$*),$(HANDOFF_DIR)/$(DESIGN).lef) \
+	    STAGE_INPUT=$(LAYOUT_DIR)/6_final.odb $(LAYOUT_RUN) flow/views.tcl \
 	    > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_typical.lib ;
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_tt.lib ;
 
+# Layout and netlists
+$(HANDOFF_DIR)/$(DESIGN).gds: $(GDS_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
 $(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
+	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_DIR)/$(DESIGN).pg.v: $(LAYOUT_DIR)/6_final.pg.v
-	cp $< $@
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_final.%.spef
-	cp $< $@
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_FILES = $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_DIR)/$(DESIGN).lef \
-    $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v $(VIEW_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
-    $(CLOCK_MODES:%=$(HANDOFF_DIR)/%.sdc)
+# Constraints, one file a mode and corner
+# The SDC counts port budgets from the clock's mean arrival at the
+# registers, which differs by corner. Each file has those arrivals as
+# numbers, taken as OpenSTA takes them in the sign-off's session. OpenROAD
+# on the final DEF picks the same reference registers as the sign-off,
+# where the router's session picked others and moved port slacks by 10 ps.
+handoff_sdc_env = env -u SDC_DRIVER_CELL -u SDC_TYPICAL_MACROS FLOW_MODE_PINS_FREE=0 \
+    HANDOFF_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" HANDOFF_DEF=$(LAYOUT_DIR)/6_final.def
+
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)_$(2).sdc: constraints/$(1).sdc $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+    scripts/handoff_sdc.tcl $(SDC_HELPER)
+	$$(handoff_sdc_env) HANDOFF_TREE=1 HANDOFF_CORNER=$$($(2)_CORNER_NAME) HANDOFF_SOURCE_SDC=$$< \
+	    HANDOFF_LIBERTY="$$($(2)_VIEW_LIB) $$(KIT_SRAM_LIBS)" HANDOFF_SPEF=$$(HANDOFF_DIR)/$$(DESIGN)_$(2).spef \
+	    HANDOFF_OUTPUT=$$@ $$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $$(LOG_DIR)/handoff_sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $$(LOG_DIR)/handoff_sdc_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(mode)_%.sdc))
+HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).pg.v \
+    $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) $(HANDOFF_SDC_FILES) \
+    $(HANDOFF_DIR)/$(DESIGN)_ihp.v $(HANDOFF_DIR)/func_ihp.sdc
+
+# Manifest
+$(HANDOFF_DIR)/manifest.sha256: $(HANDOFF_FILES)
+	commit=$$(git describe --always --dirty --abbrev=40) && \
+	{ echo "# $(DESIGN) hand-off views, commit $$commit"; \
+	  cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)); } > $@.new
+	mv $@.new $@
+
+# Hand-off timing check
+# Each mode at ss and ff, in a fresh OpenSTA session of the kit's Liberty,
+# the hand-off netlist, parasitics and constraints, must give the sign-off's
+# worst setup and hold, and every endpoint's slack, within 10 ps.
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_CHECK_CORNERS = ss ff
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
+HANDOFF_TOLERANCE = 0.010
+
+handoff_timing_run = CHECK_LIBERTY="$($(2)_VIEW_LIB) $(KIT_SRAM_LIBS)" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+    CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef CHECK_SDC=$(3) sta -no_init -no_splash -exit scripts/handoff_timing.tcl
+handoff_timing_compare = python3 scripts/handoff_timing.py --signoff $(SIGNOFF_TIMING) --tolerance $(HANDOFF_TOLERANCE)
+
+define handoff_check
+$(HANDOFF_CHECK_DIR)/$(1)_$(2).log: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+    $(HANDOFF_DIR)/$(DESIGN).v scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call handoff_timing_run,$(1),$(2),$$<) > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(eval $(call handoff_check,$(mode),$(corner)))))
+
+handoff-timing: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_CORNERS:%=$(HANDOFF_CHECK_DIR)/$(mode)_%.log))
+	@mkdir -p $(REPORT_DIR)
+	$(handoff_timing_compare) --logs $(HANDOFF_CHECK_DIR) --modes $(HANDOFF_MODES) \
+	    --corners $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(corner)=$($(corner)_CORNER_NAME)) \
+	    2>&1 | tee $(REPORT_DIR)/handoff_timing.txt; test $${PIPESTATUS[0]} -eq 0
+
+# A hand-off SDC with one output delay 20 ps off must fail the check
+HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/faults
+
+handoff-timing-faults: $(HANDOFF_DIR)/func_ss.sdc $(HANDOFF_DIR)/$(DESIGN)_ss.spef $(HANDOFF_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_FAULT_DIR) $(REPORT_DIR)
+	python3 scripts/handoff_sdc_fault.py --sdc $< --output $(HANDOFF_FAULT_DIR)/func_ss.sdc \
+	    --line '^set_output_delay -clock clk -max .*smp_ready' --add 0.020
+	$(call handoff_timing_run,func,ss,$(HANDOFF_FAULT_DIR)/func_ss.sdc) > $(HANDOFF_FAULT_DIR)/func_ss.log 2>&1 \
+	    || { tail -20 $(HANDOFF_FAULT_DIR)/func_ss.log; exit 1; }
+	python3 scripts/expect_fail.py --name "smp_ready output delay 20 ps off" \
+	    --log $(HANDOFF_FAULT_DIR)/compare.txt --expect '^FAIL hand-off timing' --expect 'endpoint smp_ready' -- \
+	    $(handoff_timing_compare) --logs $(HANDOFF_FAULT_DIR) --modes func --corners ss=$(ss_CORNER_NAME) \
+	    2>&1 | tee $(REPORT_DIR)/handoff_timing_faults.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Targets
 cts: $(LAYOUT_DIR)/4_2_cts_repair.odb $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_cts_%.txt)
 route: $(LAYOUT_DIR)/5_2_detail_route.odb
 final: $(LAYOUT_DIR)/6_final.odb $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_final_%.txt)
 gds: $(GDS_FILE)
-views: $(HANDOFF_FILES)
+views: $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.sha256
 clocks: $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_cts_%.txt) $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_final_%.txt)
 layout: final gds $(REPORT_DIR)/final.png
 
@@ -107,3 +204,20 @@ layout: final gds $(REPORT_DIR)/final.png
 $(REPORT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
+
+# IHP reference: its netlist, and the constraints it is timed with, before
+# a clock tree, so that port delays count from the clock edge. Its settings
+# come from checks.mk, which is read after this file, so these prerequisites
+# are expanded once all files are read.
+.SECONDEXPANSION:
+$(HANDOFF_DIR)/$(DESIGN)_ihp.v: $$(IHP_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/func_ihp.sdc: $$(IHP_NETLIST) $$(IHP_SDC) scripts/handoff_sdc.tcl $(SDC_HELPER)
+	@mkdir -p $(@D) $(LOG_DIR)
+	env $(IHP_SDC_ENV) FLOW_MODE_PINS_FREE=0 HANDOFF_TREE=0 HANDOFF_CORNER=ihp_slow \
+	    HANDOFF_SOURCE_SDC=$(IHP_SDC) HANDOFF_LIBERTY="$(IHP_SLOW_LIB) $(IHP_SRAM_LIBS)" \
+	    HANDOFF_LEF="$(IHP_LEFS)" HANDOFF_NETLIST=$(IHP_NETLIST) HANDOFF_OUTPUT=$@ \
+	    $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_ihp.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/handoff_sdc_ihp.log; rm -f $@; exit 1; }

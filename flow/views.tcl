@@ -1,4 +1,4 @@
-# Hand-off views of one corner: timing model, and the abstract with the typical one
+# Hand-off views of one corner: timing model, and the abstract where asked for
 
 proc env_setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -30,6 +30,6 @@ read_spef -corner $corner [env_setting VIEW_SPEF]
 write_timing_model -corner $corner -library_name ${design}_$corner -cell_name $design \
     [file join $view_dir ${design}_$corner.lib]
 
-if {$corner eq "typical"} {
-    write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
