@@ -11,6 +11,9 @@ REPORT_DIR = $(BUILD)/reports
 LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 VIEW_DIR = $(BUILD)/views
+# The sign-off's own folder, which the checks after it read
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_LOG = $(BUILD)/signoff/$(DESIGN).log
 
 NETLIST = $(SYNTH_DIR)/netlist.v
 SRAM_LIBS = $(SRAM_MACROS:%=$(VIEW_DIR)/%.lib)
@@ -156,8 +159,6 @@ check-floorplan:
 # files under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
 # Every part runs, and the target fails if any did.
-SIGNOFF_OUT = $(BUILD)/signoff/crocoite_pws
-SIGNOFF_LOG = $(BUILD)/signoff/crocoite_pws.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 OWN_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim check-floorplan density lag-proof start-check \
     clock-insertion lef-pins
