@@ -13,45 +13,64 @@ and test the block.
 Outline and pins
 ================
 
-The core is planned at about 2.77 mm by 1.85 mm (3:2, long side west to east)
-at four notch taps. This is an estimate until RTL freeze, when the outline is
-fixed from the frozen netlist (to be filled from runs/). The LEF view gives the
-layer and position of each pin. Signals use met1 to met4 inside the block, and
-met5 carries only the power grid.
+The die is 2771.96 um by 1855.04 um, long side west to east, and the core
+inside it 2751.72 um by 1833.28 um. The outline was fixed at RTL freeze for
+three notch taps. The pins sit on met3 on the west and east edges and on met2
+on the north and south edges. Signals use met1 to met4 inside the block, and
+met5 carries only the power grid. The figures in this section are those of
+``make lef-pins`` in the release run (commit 9e71160), read from the
+hand-off LEF. The span is the range of pin centres along the edge, measured
+from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 62 10 18
+   :widths: 8 48 7 7 18 12
 
    * - Edge
      - Ports
      - Pins
+     - Layer
+     - Span (um)
      - Clock
    * - west
      - ``smp_data[31:0]``, ``smp_valid``, ``smp_ready``, ``smp_first``,
        ``smp_tag[14:0]``, ``refl_in_data[127:0]``, ``refl_in_valid``,
        ``refl_in_side[7:0]``
      - 187
+     - met3
+     - 466.82 to 948.26
      - ``clk``
    * - east
      - ``refl_out_data[127:0]``, ``refl_out_valid``, ``refl_out_side[7:0]``,
        ``alert_data[31:0]``, ``alert_valid``, ``alert_last``, ``alert_ready``
      - 172
+     - met3
+     - 466.82 to 938.06
      - ``clk``
    * - north
      - ``pclk``, ``presetn``, ``paddr[11:0]``, ``psel``, ``penable``,
        ``pwrite``, ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``,
        ``pslverr``
      - 83
+     - met2
+     - 101.43 to 327.75
      - ``pclk``
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
        ``scan_out[7:0]``
      - 20
+     - met2
+     - 557.29 to 2458.47
      -
 
-The APB pins are grouped in the north-west corner, where the north macro row
-leaves room for the bridge.
+The reflectivity bus takes the same stretch of the west and east edges,
+466.82 um to 651.78 um at a 1.36 um pitch, level with the stage A and stage B
+registers, so the neighbours on both sides meet it at the same height. The
+sample and alert streams lie further north, from 881.62 um (west) and
+891.82 um (east). The APB pins are grouped in the north-west corner, where the north macro row
+leaves room for the bridge. On the south edge, ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode`` lie together between 1095.95 um and 1104.23 um,
+and the scan pairs are spread along the edge.
 
 Clocks
 ======
@@ -74,10 +93,71 @@ Clocks
        from one source.
 
 In shift mode the tester drives ``clk`` and ``pclk`` at 50 ns (20 MHz), with
-the same phase. The clock tree of the block starts at each clock pin, and its
-insertion delay is given in the Liberty view (to be filled from runs/). The
-chip must balance ``clk`` at the block pin against the bus neighbours with that
-delay in mind.
+the same phase. The clock tree of the block starts at each clock pin. The
+chip must balance ``clk`` at the block pin against the bus neighbours with the
+insertion delay below in mind. The Liberty views give it as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin,
+against the transition at the pin.
+
+The table gives the clock arrival at the register clock pins in the
+functional mode, each corner timed in a session of its own with the
+hand-off parasitics of that corner (``make clock-insertion`` in the release
+run, commit 9e71160). Each arrival is taken midway between its early and late value
+under the 5% OCV derates, and the skew is the spread from the earliest to the
+latest register. The SRAM clock pins are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Skew (ns)
+   * - ``clk``
+     - ss
+     - 12,137
+     - 3.062
+     - 3.282
+     - 3.540
+     - 0.478
+   * - ``clk``
+     - tt
+     - 12,137
+     - 1.738
+     - 1.849
+     - 1.966
+     - 0.227
+   * - ``clk``
+     - ff
+     - 12,137
+     - 1.170
+     - 1.244
+     - 1.309
+     - 0.139
+   * - ``pclk``
+     - ss
+     - 87
+     - 1.413
+     - 1.424
+     - 1.436
+     - 0.023
+   * - ``pclk``
+     - tt
+     - 87
+     - 0.797
+     - 0.803
+     - 0.809
+     - 0.012
+   * - ``pclk``
+     - ff
+     - 87
+     - 0.541
+     - 0.546
+     - 0.551
+     - 0.009
 
 Resets
 ======
@@ -141,20 +221,84 @@ Scan
 ====
 
 Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths
-balanced within 10% (lengths to be filled from runs/). Scan mode is entered
-with ``scan_en = 1`` and ``test_mode = 1``, and functional mode needs both at 0.
-A chain that passes between the ``clk`` and ``pclk`` domains does so through a
-lockup latch. The SRAMs are held idle while ``scan_en`` is high, so shifting
-cannot write them. The SRAMs are not on a chain.
+balanced within 10%. The chains of the release run (commit 9e71160,
+stitched by ``make layout``) hold 12,224 flops, 1525 to 1531 a chain, so a full load takes 1531
+shift cycles. Chains 1 and 2 each pass two lockup latches, which add no
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Flops
+     - 1528
+     - 1528
+     - 1528
+     - 1529
+     - 1527
+     - 1525
+     - 1531
+     - 1528
+   * - Lockup latches
+     - 0
+     - 2
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+Scan mode is entered with ``scan_en = 1`` and ``test_mode = 1``, and
+functional mode needs both at 0. A chain that passes between the ``clk`` and
+``pclk`` domains does so through a lockup latch. The SRAMs are held idle while
+``scan_en`` is high, so shifting cannot write them. The SRAMs are not on a
+chain.
 
 Power
 =====
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.80 V nominal.
-Their pins are the ends of the met5 straps on the west and east edges, and both
-edges must be connected. The SRAM ``vccd1`` and ``vssd1`` pins (met4) are
-joined to the block grid through the met5 straps that cross them, so they need
-no separate connection.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.80 V nominal.
+``VDD`` connects the cells' ``VPWR`` and ``VPB`` and the SRAMs' ``vccd1``, and
+``VSS`` connects ``VGND``, ``VNB`` and ``vssd1``. Their pins are the ends of
+the met5 straps on the west and east edges, and both edges must be connected.
+The straps run the whole width of the block, alternating between the two
+nets every 54.4 um. Inside, met4 straps (1.6 um wide, 55.2 um pitch) join them
+to the met1 rails of the rows. The SRAM ``vccd1`` and ``vssd1`` pins (met4)
+are joined to the block grid through the met5 straps that cross them, so they
+need no separate connection. The pins below are those of the hand-off LEF
+(``make lef-pins`` in the release run, commit 9e71160), the same on both
+edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Straps on each edge
+     - Layer
+     - Width (um)
+     - Span (um)
+   * - ``VDD``
+     - power
+     - 16
+     - met5
+     - 3.2
+     - 119.68 to 1751.68
+   * - ``VSS``
+     - ground
+     - 17
+     - met5
+     - 3.2
+     - 65.28 to 1806.08
 
 The block holds its static IR drop to 3% of the supply (54 mV) on each rail,
 measured from its supply pins with 5 mW for each SRAM. The drop of the chip
@@ -163,37 +307,103 @@ grid up to those pins adds to it and must be budgeted at chip level.
 Hand-off views
 ==============
 
-The Makefile builds these views from the signed-off database. None of them is
-kept in the repository. Each Liberty model is written in a session that loads
-only its own corner, because with several corners loaded the fast model takes
-the slow clock-to-output delays and hides hold misses at the chip. The models
-are written from the functional SDC without its driving cell, which would
-otherwise be counted into every arc.
-
-The block is one flat level, so its sign-off timing (both modes, three
-corners, extracted parasitics, 5% OCV) is the flat timing of the whole
-block, and no budget between levels applies inside it. The signed-off
-margins are +0.469 ns of setup at ss and +0.110 ns of hold at ff (sign-off
-of commit 4e8df6c).
+``make views`` builds every view from the signed-off database into
+``build/handoff``, with ``manifest.sha256`` giving each file's checksum and
+the commit. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``crocoite_pws.gds``
      - layout with the standard cells and SRAM macros merged in
-   * - LEF
+   * - ``crocoite_pws.lef``
      - abstract with the outline, pins and routing blockages
-   * - Liberty
-     - timing model at the ss, tt and ff corners
-   * - netlist
-     - routed Verilog netlist with scan chains and clock tree
-   * - SPEF
+   * - ``crocoite_pws_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model at each corner
+   * - ``crocoite_pws.v``, ``crocoite_pws.pg.v``
+     - routed netlist with scan chains and clock tree, without and with
+       supply pins
+   * - ``crocoite_pws_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted parasitics at each corner
-   * - SDC
-     - block constraints for the ``func`` and ``shift`` modes
+   * - ``func_ss.sdc`` to ``shift_ff.sdc``
+     - constraints for the ``func`` and ``shift`` modes, one file a corner
+   * - ``crocoite_pws_ihp.v``, ``func_ihp.sdc``
+     - the IHP SG13G2 reference netlist and the constraints it was timed
+       with (port note from IHP SG13G2 to sky130)
+
+Each Liberty model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output delays and hides hold misses at the chip. The models are
+written from the functional SDC without its driving cell, which would
+otherwise be counted into every arc.
+
+The parasitics come from OpenRCX on the final DEF with the kit's extraction
+rules and via resistances, the extraction that the sign-off uses. The SDC
+files are plain SDC: they source nothing and read no environment. The
+block's port budgets count from the mean clock arrival at its registers,
+which differs by corner, so each file holds that corner's arrivals folded
+into the port delays as numbers. For example, at ss the sample inputs have
+``-max 8.4457`` (5.0 ns plus the late arrival of the reference register)
+and ``-min 3.1176`` (0 ns plus the early arrival). The files also set propagated clocks and on-chip
+variation, as the sign-off does. Read in a fresh OpenSTA session with the
+netlist, the SPEF of the same corner and only the kit's and the SRAMs'
+Liberty, they give the sign-off's slack at every endpoint, in both modes at
+ss and ff, within 0.1 ps (``make handoff-timing`` in the release run). A
+copy with one output delay 20 ps off fails that check.
+
+The block is one flat level, so its sign-off timing (both modes, three
+corners, extracted parasitics, 5% OCV) is the flat timing of the whole
+block, and no budget between levels applies inside it.
+
+Figures of the release run
+==========================
+
+The release run is ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build of commit 9e71160 (release 1.0). It gave SIGNOFF PASS, and every own
+check passed. The table gives its worst slack per mode and corner, with
+extracted parasitics and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - ss, 1.60 V, 100 C
+     - +0.765
+     - +0.370
+   * - func
+     - tt, 1.80 V, 25 C
+     - +4.160
+     - +0.200
+   * - func
+     - ff, 1.95 V, -40 C
+     - +5.018
+     - +0.119
+   * - shift
+     - ss, 1.60 V, 100 C
+     - +21.456
+     - +0.370
+   * - shift
+     - tt, 1.80 V, 25 C
+     - +22.935
+     - +0.200
+   * - shift
+     - ff, 1.95 V, -40 C
+     - +23.515
+     - +0.119
+
+The same run found a static IR drop of 12.6 mV on ``VDD`` and 11.9 mV on
+``VSS`` (limit 54 mV), and 143.3 mW at tt for the workload bench, of which the
+SRAMs take 66.2 mW and the clock 18.7 mW. The block has 57,830 placed cells
+(no taps or fill) at 46.8% utilization. No metal fill is inserted. The
+block stays under the kit's maximum density on every layer (highest window
+30.9%, on met1), and the chip's fill must bring it up to the minimum.
 
 What the chip must provide
 ==========================

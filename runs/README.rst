@@ -100,6 +100,42 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,593, 46.7%
+   * - `hold margin <hold_margin.rst>`_, repair below the margin at global route
+     - f139c93 and the fix (worktree)
+     - GDS, sign-off slack
+     - +0.765
+     - 0
+     - +0.119
+     - 0
+     - not run
+     - 57,830, 46.8%
+   * - `hold margin <hold_margin.rst>`_, probe with ``HOLD_MARGIN`` = 0.19
+     - f139c93 and the fix (worktree)
+     - GDS, sign-off slack
+     - +0.706
+     - 0
+     - +0.145
+     - 0
+     - not run
+     - 59,826, 47.0%
+   * - `release run <signoff.rst>`_, clean build (first try)
+     - ed950e8
+     - SIGNOFF PASS; risk report stopped (make variable order)
+     - +0.765
+     - 0
+     - +0.119
+     - 0
+     - 0 (sign-off)
+     - 57,830, 46.8%
+   * - `release run <signoff.rst>`_, clean build, release 1.0
+     - 9e71160
+     - SIGNOFF PASS, every own check
+     - +0.765
+     - 0
+     - +0.119
+     - 0
+     - 0 (sign-off)
+     - 57,830, 46.8%
    * - `IHP reference <ihp_reference.rst>`_
      - 8d08d0f
      - synthesis, gate-level bench
@@ -118,6 +154,15 @@ first column.
      - n/a
      - n/a
      - 70,495 cells
+   * - `IHP reference <ihp_reference.rst>`_, placed with estimated wires
+     - ef8df10, 9e71160
+     - placement, gate-level bench (12 runs)
+     - +0.940 (placed, ideal clocks)
+     - 0
+     - not run
+     - n/a
+     - n/a
+     - 76,891 placed and repaired
    * - `second mutant draw <mutants_seed2.rst>`_
      - 128c585
      - bench, coverage, gatesim, mutants

@@ -23,8 +23,9 @@ this on a missing GDS, on a small GDS without li1 and on one with met2 at
 Results
 -------
 
-``make density`` on the routed GDS of commit d98a319 (22 December 2026),
-which is the signed-off layout:
+``make density`` in the release run (runs/signoff.rst, commit 9e71160), on
+its routed GDS. The layout of commit d98a319, before the hold repair at
+global route, gave the same die figures within 0.1 point.
 
 .. list-table::
    :header-rows: 1
@@ -35,15 +36,15 @@ which is the signed-off layout:
      - Lowest window
      - Highest window
    * - li1
-     - 15.0%
+     - 15.1%
      - 60% (li1.pd.1d)
-     - 6.7%
-     - 28.5%
+     - 6.8%
+     - 28.8%
    * - met1
      - 21.1%
      - 60% (m1.pd.1d)
      - 17.3%
-     - 31.0%
+     - 30.9%
    * - met2
      - 8.7%
      - 60% (m2.pd.1d)
@@ -52,13 +53,13 @@ which is the signed-off layout:
    * - met3
      - 6.1%
      - 60% (m3.pd.1d)
-     - 2.4%
-     - 15.2%
+     - 2.2%
+     - 15.4%
    * - met4
      - 6.6%
      - 60% (m4.pd.1d)
      - 3.8%
-     - 13.2%
+     - 13.0%
    * - met5
      - 6.2%
      - 76% (m5.pd.1d)

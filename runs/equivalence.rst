@@ -78,6 +78,8 @@ on the machine) let the solver finish in 6 minutes 14 seconds:
      - 1,080 of 37,330
    * - ``--only rtl``, ``patience = 4``
      - 793 of 37,330 (11,429 of 12,222 registers proved)
+   * - Release run, commit 9e71160, ``patience = 4`` in the configuration
+     - 795 of 37,330, all partial-product bits
 
 The 793 points left are all partial-product bits, in 23 of the
 ``mul_pipe`` instances (``u_beam_mul``: ``hi_q[6]`` to ``hi_q[25]`` and
@@ -114,16 +116,19 @@ reads:
 Both proofs were accepted by the checker's certificate check. They drop the
 43,554 tap cells, and the final netlist's 124 antenna diodes, which only
 load a net. Every output and SRAM pin that the multipliers and sums feed is
-thereby proved equal to the RTL in functional mode, so the 1,080 points are
-covered by proof, though not by the sign-off's. Only exit 0 counts as a pass
+thereby proved equal to the RTL in functional mode, so the points that the
+sign-off leaves are covered by proof, though not by the sign-off's. Only exit 0 counts as a pass
 of ``make equiv``.
+
+The sign-off configuration now sets ``patience = 4``, and the release run
+(runs/signoff.rst) left 795 points, all partial-product bits, and took
+956 s in the ``rtl`` check. ``make signoff`` now also runs ``make
+equiv-final``, the same proof on the final routed netlist, and in the
+release run it ended equivalent with exit 0.
 
 Open
 ----
 
-The sign-off's note stays, with 793 points at ``patience = 4``, as long as
-its ``rtl`` check cannot decide restructured multipliers. Setting
-``patience`` in the sign-off configuration should bring the whole run to
-793 as well, which a whole run has not yet shown. ``make equiv`` runs on the stitched netlist in CI and, for this
-record, once on the final netlist. Running it on the final netlist in
-``make signoff`` as well would keep that proof with every sign-off.
+The sign-off's note stays, with 795 points, as long as its ``rtl`` check
+cannot decide restructured multipliers. The project's proof of the final
+netlist covers them on every ``make signoff``.

@@ -5,11 +5,11 @@ The frozen RTL with the IHP wrappers was synthesized at the IHP slow corner
 (1.08 V, 125 C) with the IHP SRAM slow views and timed at 80 MHz with the
 functional SDC (input driver sg13g2_buf_2, set by variable). The netlist was
 then simulated at gate level with every run of the bench list in the design
-description. The run recorded here is ``make ihp-synth ihp-timing ihp-sim
-BUILD=/var/cache/crocoite/ihp THREADS=4 SIM_THREADS=4`` on 2026-12-22, from
-an empty build folder (47 s in all), on commit d98a319 with the changes to
-the IHP checks that come with this record. ``make signoff`` runs
-``ihp-timing`` and ``ihp-sim`` among its own checks.
+description. The run recorded here is ``make ihp-synth ihp-timing ihp-sim``
+at 4 threads on 22 December 2026, from an empty build folder (47 s in all),
+with the checks of commit ef8df10. ``make signoff`` runs ``ihp-timing`` and
+``ihp-sim`` among its own checks, and the release run (runs/signoff.rst,
+commit 9e71160) gave the same figures.
 
 Timing with a wire estimate
 ---------------------------
