@@ -113,6 +113,11 @@ SCAN_ENABLE_FANOUT = 64
 # margin of 0.2 ns covers that.
 SETUP_MARGIN = 0.2
 HOLD_MARGIN = 0.15
+# The hold repair on the routed layout gives each register pin below the
+# margin one delay cell, where the pin has this much setup slack at ss.
+ECO_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd1_1
+ECO_SETUP_FLOOR = 1.0
+ECO_PORT_ALLOWANCE = 0.03
 SLEW_MARGIN = 10
 CAP_MARGIN = 10
 

@@ -11,38 +11,53 @@ export DRT_END_ITERATION FILL_CELLS HANDOFF_DIR SCAN_ENABLE_FANOUT PADDED_CELLS
 .PHONY: cts route final gds views layout clocks handoff-timing handoff-timing-faults
 
 # Stages, each from the saved result of the one before
-ROUTE_STAGES = 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_fill 6_final
+ROUTE_STAGES = 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_hold_eco 5_4_fill 6_final
 4_1_cts_script = flow/cts.tcl
 4_2_cts_repair_script = flow/cts_repair.tcl
 5_1_global_route_script = flow/global_route.tcl
 5_2_detail_route_script = flow/detail_route.tcl
-5_3_fill_script = flow/fill.tcl
+5_3_hold_eco_script = flow/hold_eco.tcl
+5_4_fill_script = flow/fill.tcl
 6_final_script = flow/final.tcl
 
 4_1_cts_input = $(LAYOUT_DIR)/3_4_detail_place.odb
 4_2_cts_repair_input = $(LAYOUT_DIR)/4_1_cts.odb
 5_1_global_route_input = $(LAYOUT_DIR)/4_2_cts_repair.odb
 5_2_detail_route_input = $(LAYOUT_DIR)/5_1_global_route.odb
-5_3_fill_input = $(LAYOUT_DIR)/5_2_detail_route.odb
-6_final_input = $(LAYOUT_DIR)/5_3_fill.odb
+5_3_hold_eco_input = $(LAYOUT_DIR)/5_2_detail_route.odb
+5_3_hold_eco_extra = $(LAYOUT_DIR)/5_2_detail_route.slow.spef $(LAYOUT_DIR)/5_2_detail_route.fast.spef
+5_3_hold_eco_env = ECO_SPEF_BASE=$(LAYOUT_DIR)/5_2_detail_route ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+    ECO_PORT_ALLOWANCE=$(ECO_PORT_ALLOWANCE)
+5_4_fill_input = $(LAYOUT_DIR)/5_3_hold_eco.odb
+6_final_input = $(LAYOUT_DIR)/5_4_fill.odb
 
 ROUTE_COMMON = flow/route_setup.tcl $(FLOW_SDC) $(SHIFT_SDC) $(SRAM_LIBS) $(SRAM_LEFS)
 ROUTE_SETTINGS = $(FAST_LIB) $(RC_RULES_SLOW) $(RC_RULES_TYPICAL) $(RC_RULES_FAST) \
     $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_TOOL_ARGS) $(CLOCK_ROUTING_LAYERS) \
     $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(GRT_ADJUSTMENTS) $(ANTENNA_DIODE) \
-    $(ANTENNA_MARGIN) $(DRT_END_ITERATION) $(FILL_CELLS) $(SCAN_ENABLE_FANOUT) $(PADDED_CELLS)
+    $(ANTENNA_MARGIN) $(DRT_END_ITERATION) $(FILL_CELLS) $(SCAN_ENABLE_FANOUT) $(PADDED_CELLS) \
+    $(ECO_DELAY_CELL) $(ECO_SETUP_FLOOR) $(ECO_PORT_ALLOWANCE)
 
 define route_stage
-$(eval $(call stamp,$(1),$($(1)_input) $($(1)_script) $(ROUTE_COMMON),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)))
+$(eval $(call stamp,$(1),$($(1)_input) $($(1)_extra) $($(1)_script) $(ROUTE_COMMON),$(LAYOUT_SETTINGS) $(ROUTE_SETTINGS)))
 $(LAYOUT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sha
 	@mkdir -p $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR)
-	STAGE=$(1) STAGE_INPUT=$($(1)_input) $(LAYOUT_RUN) $($(1)_script) 2>&1 | tee $(LOG_DIR)/$(1).log; \
+	STAGE=$(1) STAGE_INPUT=$($(1)_input) $($(1)_env) $(LAYOUT_RUN) $($(1)_script) 2>&1 | tee $(LOG_DIR)/$(1).log; \
 	    test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach stage,$(ROUTE_STAGES),$(eval $(call route_stage,$(stage))))
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.pg.v: $(LAYOUT_DIR)/6_final.odb ;
 $(LAYOUT_DIR)/6_final.%.spef: $(LAYOUT_DIR)/6_final.odb ;
+
+# Parasitics of the routed layout for the hold repair, from the same
+# extraction as the hand-off views
+slow_ECO_RULES = $(RC_RULES_SLOW)
+fast_ECO_RULES = $(RC_RULES_FAST)
+$(LAYOUT_DIR)/5_2_detail_route.%.spef: $(LAYOUT_DIR)/5_2_detail_route.odb flow/extract.tcl
+	EXTRACT_DEF=$(LAYOUT_DIR)/5_2_detail_route.def EXTRACT_RULES=$($*_ECO_RULES) EXTRACT_SPEF=$@ \
+	    VIA_RESISTANCE_LEF=$(VIA_RESISTANCE_LEF) $(HANDOFF_OPENROAD) flow/extract.tcl \
+	    > $(LOG_DIR)/eco_extract_$*.log 2>&1 || { tail -20 $(LOG_DIR)/eco_extract_$*.log; exit 1; }
 
 # Clock skew and insertion delay, by mode, after the tree and on the final layout
 CLOCK_MODES = func shift
@@ -87,10 +102,10 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # the via resistance of the kit's nominal technology LEF at every corner.
 VIA_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_final.def scripts/handoff_extract.tcl $(SRAM_LEFS)
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_final.def flow/extract.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	EXTRACT_DEF=$< EXTRACT_RULES=$($*_RC_RULES) EXTRACT_SPEF=$@ VIA_RESISTANCE_LEF=$(VIA_RESISTANCE_LEF) \
-	    $(HANDOFF_OPENROAD) scripts/handoff_extract.tcl > $(LOG_DIR)/handoff_extract_$*.log 2>&1 \
+	    $(HANDOFF_OPENROAD) flow/extract.tcl > $(LOG_DIR)/handoff_extract_$*.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/handoff_extract_$*.log; exit 1; }
 
 # Timing models, each corner in a session of its own, and the abstract

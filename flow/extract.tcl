@@ -1,4 +1,4 @@
-# Parasitics of the routed block at one corner, for the hand-off
+# Parasitics of a routed layout at one corner, with the kit's via resistance
 
 proc env_setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
