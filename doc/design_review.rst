@@ -27,7 +27,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        saturated.
      - ``+test=fullscale``: full-scale and corner samples over the whole phase
        circle, checked bit for bit against the model
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - DR-2
      - Returns of magnitude 16,384 with 20 degrees of lag-one phase clip R1
        real from the ninth term of a 16-pulse block while R1 imaginary goes on,
@@ -39,7 +39,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        is clipped.
      - ``+test=coherent``: full-scale coherent returns at N = 64, exact sums
        and velocities against the model
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - DR-3
      - After a core reset the first PRF B pass fills one map slot, and the
        F-factor pass averages it with three slots of stale data, raising false
@@ -52,14 +52,14 @@ argument) or the record in runs/ that covers it, with the state of that run.
        Gate-level bench from random memory contents in sign-off.
      - passes, in the RTL bench and at gate level on the synthesized and
        routed netlists from three random and one all-ones start (sign-off,
-       release run of commit 9e71160, runs/signoff.rst)
+       release run of commit 69283c4, runs/signoff.rst)
    * - DR-4
      - A scan that reverses (beams 27, 28, 29, 30, then 29) leaves beam 29 in
        two slots and loses beam 27, when slots are filled in arrival order.
      - minor
      - The slot is the beam index modulo 4.
      - ``+test=scan_reversal``
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - DR-5
      - An APB write is requested, ``rst_n`` pulses while it waits, the core
        performs the write after its reset while the bridge answers with
@@ -73,7 +73,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        applied once or not at all.
      - ``+test=apb_resets``: each reset alone at several offsets against a
        write, then an access in the first cycle after release
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - DR-6
      - Taps and velocity scales written during a dwell take effect in mid-block,
        so some pulses are notched with old taps and some with new, and the two
@@ -83,7 +83,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        with each sample, and the passes use the set of their block.
      - ``+test=params``: register writes at several points of a dwell, against
        the model's rule for when a set takes effect
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - DR-7
      - At ``NOTCH_TAPS = 5`` a south row of six 256x32 macros needs 3,179 um and
        a north row with ``u_vmap`` upright 2,842 um, more than the core width
@@ -116,7 +116,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        the scan swap and tap insertion, and the core grows to about 5.1 mm2.
      - floorplan check in CI, which reports the starting utilization by that
        definition
-     - CI check passes; starting utilization 45.8%, 46.8% routed
+     - CI check passes; starting utilization 45.8%, 46.9% routed
        (runs/signoff.rst)
    * - DR-10
      - The unit table left out port buffers, bus repeaters and the clock tree.
@@ -139,7 +139,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        block of its beam.
      - ``+test=core_reset`` and ``+test=framing`` (short, long, missing and
        repeated pulses, PRF and beam changes)
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - R2-2
      - In the plan a core reset changed ``pready`` and ``pslverr``
        asynchronously to ``pclk``, so the master could see them change
@@ -150,7 +150,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        ``pslverr`` are registered, and the acknowledge synchronizer is cleared
        synchronously.
      - ``+test=apb_resets``, and the clock-domain crossing check of sign-off
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - R2-3
      - A parameter set could be rewritten while the dwell-end and F-factor
        passes of the previous block still used it.
@@ -159,7 +159,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        refused with ``pslverr`` until no sample or pass uses it. STATUS shows
        the bit.
      - ``+test=params``
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - R2-4
      - I = Q = -32,768 rotated by +135 degrees gives +32,768 after gain
        removal, which wraps to -32,768 in 16 bits and flips the sign.
@@ -167,7 +167,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
      - One extra integer bit is kept through gain removal, and the result is
        saturated to 16 bits in the RTL and the model.
      - ``+test=fullscale``
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - R2-5
      - With two sets chosen by a select bit, updating one parameter could bring
        back old values of the others, and a block could start after two of four
@@ -177,7 +177,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        switch the active set is copied into the shadow set before it takes
        writes again.
      - ``+test=params``
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
    * - R2-6
      - The velocity map had no place for the validity of a gate, so invalid
        gates could enter the gradient and raise alerts.
@@ -187,7 +187,7 @@ argument) or the record in runs/ that covers it, with the state of that run.
        sets how many valid gradients a gate needs, and an F word is valid only
        when every gate of its window is.
      - ``+test=invalid_gates``
-     - passes (sign-off bench, release run of commit 9e71160)
+     - passes (sign-off bench, release run of commit 69283c4)
 
 The first review also worked through the following and found them sound:
 history rotation and read-modify-write addresses, one read and one write per

@@ -18,7 +18,7 @@ inside it 2751.72 um by 1833.28 um. The outline was fixed at RTL freeze for
 three notch taps. The pins sit on met3 on the west and east edges and on met2
 on the north and south edges. Signals use met1 to met4 inside the block, and
 met5 carries only the power grid. The figures in this section are those of
-``make lef-pins`` in the release run (commit 9e71160), read from the
+``make lef-pins`` in the release run (commit 69283c4), read from the
 hand-off LEF. The span is the range of pin centres along the edge, measured
 from the south-west corner of the die.
 
@@ -102,7 +102,7 @@ against the transition at the pin.
 The table gives the clock arrival at the register clock pins in the
 functional mode, each corner timed in a session of its own with the
 hand-off parasitics of that corner (``make clock-insertion`` in the release
-run, commit 9e71160). Each arrival is taken midway between its early and late value
+run, commit 69283c4). Each arrival is taken midway between its early and late value
 under the 5% OCV derates, and the skew is the spread from the earliest to the
 latest register. The SRAM clock pins are not counted.
 
@@ -221,7 +221,7 @@ Scan
 ====
 
 Full scan uses eight chains, ``scan_in[i]`` to ``scan_out[i]``, with lengths
-balanced within 10%. The chains of the release run (commit 9e71160,
+balanced within 10%. The chains of the release run (commit 69283c4,
 stitched by ``make layout``) hold 12,224 flops, 1525 to 1531 a chain, so a full load takes 1531
 shift cycles. Chains 1 and 2 each pass two lockup latches, which add no
 cycle.
@@ -275,7 +275,7 @@ nets every 54.4 um. Inside, met4 straps (1.6 um wide, 55.2 um pitch) join them
 to the met1 rails of the rows. The SRAM ``vccd1`` and ``vssd1`` pins (met4)
 are joined to the block grid through the met5 straps that cross them, so they
 need no separate connection. The pins below are those of the hand-off LEF
-(``make lef-pins`` in the release run, commit 9e71160), the same on both
+(``make lef-pins`` in the release run, commit 69283c4), the same on both
 edges.
 
 .. list-table::
@@ -362,7 +362,7 @@ Figures of the release run
 ==========================
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` from an empty
-build of commit 9e71160 (release 1.0). It gave SIGNOFF PASS, and every own
+build of commit 69283c4 (release 1.0). It gave SIGNOFF PASS, and every own
 check passed. The table gives its worst slack per mode and corner, with
 extracted parasitics and 5% OCV.
 
@@ -376,32 +376,32 @@ extracted parasitics and 5% OCV.
    * - func
      - ss, 1.60 V, 100 C
      - +0.765
-     - +0.370
+     - +0.507
    * - func
      - tt, 1.80 V, 25 C
      - +4.160
-     - +0.200
+     - +0.256
    * - func
      - ff, 1.95 V, -40 C
      - +5.018
-     - +0.119
+     - +0.150
    * - shift
      - ss, 1.60 V, 100 C
      - +21.456
-     - +0.370
+     - +0.507
    * - shift
      - tt, 1.80 V, 25 C
      - +22.935
-     - +0.200
+     - +0.256
    * - shift
      - ff, 1.95 V, -40 C
      - +23.515
-     - +0.119
+     - +0.150
 
 The same run found a static IR drop of 12.6 mV on ``VDD`` and 11.9 mV on
 ``VSS`` (limit 54 mV), and 143.3 mW at tt for the workload bench, of which the
-SRAMs take 66.2 mW and the clock 18.7 mW. The block has 57,830 placed cells
-(no taps or fill) at 46.8% utilization. No metal fill is inserted. The
+SRAMs take 66.2 mW and the clock 18.7 mW. The block has 57,868 placed cells
+(no taps or fill) at 46.9% utilization. No metal fill is inserted. The
 block stays under the kit's maximum density on every layer (highest window
 30.9%, on met1), and the chip's fill must bring it up to the minimum.
 

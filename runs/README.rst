@@ -127,7 +127,7 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,830, 46.8%
-   * - `release run <signoff.rst>`_, clean build, release 1.0
+   * - `release run <signoff.rst>`_, clean build
      - 9e71160
      - SIGNOFF PASS, every own check
      - +0.765
@@ -136,6 +136,42 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,830, 46.8%
+   * - `hold margin <hold_margin.rst>`_, routed repair by the timer's repair_timing
+     - bb67281 and the stage (worktree)
+     - GDS, sign-off slack
+     - +0.765
+     - 0
+     - +0.173
+     - 0
+     - not run
+     - 60,039, 47.0%
+   * - `hold margin <hold_margin.rst>`_, one delay cell a pin below the margin
+     - bb67281 and the stage (worktree)
+     - GDS, sign-off slack
+     - +0.765
+     - 0
+     - +0.128
+     - 0
+     - not run
+     - 57,867
+   * - `hold margin <hold_margin.rst>`_, the same with the port allowance
+     - bb67281 and the stage (worktree)
+     - GDS, sign-off slack, electrical, routing, antennas
+     - +0.765
+     - 0
+     - +0.150
+     - 0
+     - not run
+     - 57,868, 46.9%
+   * - `release run <signoff.rst>`_, clean build, release 1.0
+     - 69283c4
+     - SIGNOFF PASS, every own check
+     - +0.765
+     - 0
+     - +0.150
+     - 0
+     - 0 (sign-off)
+     - 57,868, 46.9%
    * - `IHP reference <ihp_reference.rst>`_
      - 8d08d0f
      - synthesis, gate-level bench
@@ -155,7 +191,7 @@ first column.
      - n/a
      - 70,495 cells
    * - `IHP reference <ihp_reference.rst>`_, placed with estimated wires
-     - ef8df10, 9e71160
+     - ef8df10, 69283c4
      - placement, gate-level bench (12 runs)
      - +0.940 (placed, ideal clocks)
      - 0

@@ -23,7 +23,7 @@ this on a missing GDS, on a small GDS without li1 and on one with met2 at
 Results
 -------
 
-``make density`` in the release run (runs/signoff.rst, commit 9e71160), on
+``make density`` in the release run (runs/signoff.rst, commit 69283c4), on
 its routed GDS. The layout of commit d98a319, before the hold repair at
 global route, gave the same die figures within 0.1 point.
 

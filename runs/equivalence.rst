@@ -78,7 +78,7 @@ on the machine) let the solver finish in 6 minutes 14 seconds:
      - 1,080 of 37,330
    * - ``--only rtl``, ``patience = 4``
      - 793 of 37,330 (11,429 of 12,222 registers proved)
-   * - Release run, commit 9e71160, ``patience = 4`` in the configuration
+   * - Release runs, commits 9e71160 and 69283c4, ``patience = 4`` in the configuration
      - 795 of 37,330, all partial-product bits
 
 The 793 points left are all partial-product bits, in 23 of the
@@ -120,11 +120,11 @@ thereby proved equal to the RTL in functional mode, so the points that the
 sign-off leaves are covered by proof, though not by the sign-off's. Only exit 0 counts as a pass
 of ``make equiv``.
 
-The sign-off configuration now sets ``patience = 4``, and the release run
+The sign-off configuration now sets ``patience = 4``, and the release runs
 (runs/signoff.rst) left 795 points, all partial-product bits, and took
-956 s in the ``rtl`` check. ``make signoff`` now also runs ``make
+916 to 956 s in the ``rtl`` check. ``make signoff`` now also runs ``make
 equiv-final``, the same proof on the final routed netlist, and in the
-release run it ended equivalent with exit 0.
+release runs it ended equivalent with exit 0.
 
 Open
 ----

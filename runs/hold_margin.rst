@@ -64,13 +64,62 @@ and each was timed with ``signoff run --only slack``.
      - +0.145
      - 59,826
 
-The first fix is kept, and the release run (runs/signoff.rst, commit
-9e71160) gave the same layout and figures as its worktree run. There the
-worst hold path at ff is no longer the scan path above but the input
-``scan_in[0]`` into the scan input of ``u_refl_pipe.data_a[0]``, at
-+0.119 ns against its port budget. Detailed routing and extraction still take about
-30 ps of hold from the global-route estimate, so the sign-off reads
-+0.119 ns. A margin of 0.19 ns would bring that to +0.145 ns, but cost about
-2,000 hold buffers and 60 ps of setup, and was not taken. A hold repair on
-the routed database with extracted parasitics would close the rest and was
-not run. The hold margin therefore stays a listed weakness, at +0.119 ns.
+The first fix is kept. The margin of 0.19 ns would have cost about 2,000
+hold buffers and 60 ps of setup for +0.145 ns, and was not taken. The
+release run of commit 9e71160 gave the same
+layout and figures as its worktree run. There the worst hold path at ff was
+no longer the scan path above but the input ``scan_in[0]`` into the scan
+input of ``u_refl_pipe.data_a[0]``, at +0.119 ns against its port budget,
+and 38 register pins lay below 0.15 ns, all at ff.
+
+Hold repair on the routed layout
+--------------------------------
+
+Detailed routing and extraction still took about 30 ps of hold from the
+global-route estimate, so the rest is repaired after detailed routing, as
+a scripted stage on the routed database (``flow/hold_eco.tcl``, stage
+``5_3_hold_eco``). The routed layout is extracted with OpenRCX and the
+kit's via resistances, as for the sign-off, and every register pin whose
+hold slack at either corner and in either mode lies below the 0.15 ns
+margin gets one delay cell (``sky130_fd_sc_hd__dlygate4sd1_1``) ahead of
+it, where its setup slack at ss is at least 1 ns. The nets that changed are
+routed again, and the other cells do not move.
+
+Three versions of the stage were run on the layout of commit bb67281, each
+timed with ``signoff run --only slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells added
+     - Sign-off hold (ff)
+     - Sign-off setup (ss)
+     - Left below 0.15 ns
+   * - the timer's ``repair_timing -hold`` to the margin
+     - 2,209 buffers, 280 resized
+     - +0.173
+     - +0.765
+     - 0
+   * - one delay cell a register pin below the margin
+     - 37
+     - +0.128
+     - +0.765
+     - 1 (``scan_in[7]`` to ``u_pp_r0.rdata[31]``)
+   * - the same, with paths from input ports held to 0.18 ns
+     - 38
+     - +0.150
+     - +0.765
+     - 0
+
+The general repair met the margin, but put in 2,209 buffers for about 120
+endpoints, and was not kept. The second version missed one path from an
+input port: the layout tool takes the port budgets from another reference
+register than the sign-off (the choice of ``at_mean_arrival``), and read
+both ``scan_in`` paths about 29 ps better (+0.1475 and +0.1569 against
++0.119 and +0.128). Paths that start at an input port therefore get that
+allowance (``ECO_PORT_ALLOWANCE`` = 0.03 ns). The third version is kept.
+It also passed the sign-off's electrical, routing and antenna checks.
+
+The release run of commit 69283c4 (runs/signoff.rst) built this stage from
+an empty build and gave +0.150 ns at ff, with 57,868 placed cells.

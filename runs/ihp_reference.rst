@@ -9,7 +9,7 @@ description. The run recorded here is ``make ihp-synth ihp-timing ihp-sim``
 at 4 threads on 22 December 2026, from an empty build folder (47 s in all),
 with the checks of commit ef8df10. ``make signoff`` runs ``ihp-timing`` and
 ``ihp-sim`` among its own checks, and the release run (runs/signoff.rst,
-commit 9e71160) gave the same figures.
+commit 69283c4) gave the same figures.
 
 Timing with a wire estimate
 ---------------------------

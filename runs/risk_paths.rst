@@ -10,7 +10,7 @@ and its latency is fixed. These figures show how much margin each of these
 paths keeps on the routed layout, against the core's worst path.
 
 The run is ``make risk-paths`` in the release run (runs/signoff.rst, commit
-9e71160), after the sign-off. It reads the final DEF in OpenROAD with the
+69283c4), after the sign-off. It reads the final DEF in OpenROAD with the
 slow cell Liberty, the SRAM views, the hand-off slow parasitics and the
 functional SDC with the mode pins held, the clock tree built and clocks
 propagated (ss, 1.60 V, 100 C, 5% OCV, the SRAMs derated by 10%). Each group

@@ -2,16 +2,16 @@ name,figure,value
 crocoite_pws,bench_cycles,65516
 crocoite_pws,bench_pulse_cycles,256
 crocoite_pws,bench_refl_latency,2
-crocoite_pws,cell_area_um2,689236
+crocoite_pws,cell_area_um2,689569
 crocoite_pws,core_area_um2,5.04467e+06
 crocoite_pws,die_area_um2,5.1421e+06
 crocoite_pws,excepted_endpoints,182
 crocoite_pws,exceptions,12
-crocoite_pws,hold_slack_ns,0.118996
+crocoite_pws,hold_slack_ns,0.150275
 crocoite_pws,max_delays_ns,12.5
 crocoite_pws,period_ns,12.5
-crocoite_pws,power_mw,143.327
+crocoite_pws,power_mw,143.336
 crocoite_pws,setup_slack_ns,0.764686
 crocoite_pws,synth_cells,51121
 crocoite_pws,timed_endpoints,52615
-crocoite_pws,wire_length_um,2.99855e+06
+crocoite_pws,wire_length_um,2.99878e+06

@@ -2,8 +2,9 @@ Whole sign-off from a clean build
 =================================
 
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` on an empty
-``build/`` of commit 9e71160, in a fresh clone. It synthesized the frozen
-RTL, ran the layout from floorplan to GDS and built the hand-off set (about
+``build/`` of commit 69283c4, in a fresh clone. It synthesized the frozen
+RTL, ran the layout from floorplan to GDS, with the hold repair on the
+routed layout, and built the hand-off set (about
 4 minutes at 8 threads), then ran the sign-off command in both modes
 (``func``, ``shift``) at the slow, typical and fast corners with the
 project's own checks beside it (about 25 minutes, most of it in DRC), and
@@ -12,32 +13,32 @@ SIGNOFF PASS, every own check passed and ``make signoff`` returned 0. ::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
-    PASS  size         2 of 2 items passed, 11 s
+    PASS  size         2 of 2 items passed, 10 s
     PASS  bench        16 of 16 items passed, 13 s
-    PASS  coverage     5 of 5 items passed, 18 s
-    PASS  structure    7 of 7 items passed, 34 s
-    PASS  crossings    7 of 7 items passed, 120 s
-    PASS  electrical   19 of 19 items passed, 155 s
-    PASS  parasitics   3 of 3 items passed, 155 s
-    PASS  equiv        6 of 6 items passed, 157 s
-    PASS  corners      12 of 12 items passed, 158 s
-    PASS  slack        42 of 42 items passed, 161 s
-    PASS  grid         7 of 7 items passed, 180 s
-    PASS  placement    4 of 4 items passed, 186 s
-    PASS  antenna      1 of 1 items passed, 188 s
-    PASS  macros       11 of 11 items passed, 215 s
-    PASS  mutants      2 of 2 items passed, 245 s
-    PASS  gatesim      24 of 24 items passed, 246 s
-    PASS  constrained  19 of 19 items passed, 290 s
-    PASS  exceptions   3 of 3 items passed, 290 s
-    PASS  clocks       16 of 16 items passed, 290 s
-    PASS  sdc          21 of 21 items passed, 292 s
-    PASS  power        4 of 4 items passed, 315 s
-    PASS  ir           2 of 2 items passed, 416 s
-    PASS  routing      6 of 6 items passed, 422 s
-    PASS  lvs          11 of 11 items passed, 788 s
-    PASS  rtl          7 of 7 items passed, 926 s
-    PASS  drc          3 of 3 items passed, 1382 s
+    PASS  coverage     5 of 5 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  crossings    7 of 7 items passed, 104 s
+    PASS  grid         7 of 7 items passed, 144 s
+    PASS  parasitics   3 of 3 items passed, 145 s
+    PASS  electrical   19 of 19 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  corners      12 of 12 items passed, 148 s
+    PASS  slack        42 of 42 items passed, 150 s
+    PASS  antenna      1 of 1 items passed, 162 s
+    PASS  placement    4 of 4 items passed, 176 s
+    PASS  macros       11 of 11 items passed, 182 s
+    PASS  gatesim      24 of 24 items passed, 212 s
+    PASS  mutants      2 of 2 items passed, 218 s
+    PASS  clocks       16 of 16 items passed, 279 s
+    PASS  constrained  19 of 19 items passed, 280 s
+    PASS  exceptions   3 of 3 items passed, 285 s
+    PASS  sdc          21 of 21 items passed, 291 s
+    PASS  power        4 of 4 items passed, 294 s
+    PASS  ir           2 of 2 items passed, 407 s
+    PASS  routing      6 of 6 items passed, 426 s
+    PASS  lvs          11 of 11 items passed, 777 s
+    PASS  rtl          7 of 7 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 1354 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS crocoite_pws: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -46,11 +47,11 @@ The limits are the locked ones with the outline goal (die area 5,137,000 to
 5,147,000 um2), which the die of 5,142,097 um2 meets. The figures recorded
 by the command are in runs/signoff.csv.
 
-The run before, on commit ed950e8, built the same layout (the same final
-DEF) and gave the same sign-off figures and own-check results, but stopped
-at the risk report: its rule
-named the sign-off's folder before the Makefile had set it. Commit 9e71160
-sets the folder first, and the report then matched the sign-off's slack.
+Two clean runs came before it. The one on commit ed950e8 stopped at the
+risk report, whose rule named the sign-off's folder before the Makefile had
+set it. Commit 9e71160 set the folder first, and its run passed everything
+with hold at ff of +0.119 ns. Commit 2d3a3da then added the hold repair on
+the routed layout (runs/hold_margin.rst), which this run includes.
 
 Timing
 ------
@@ -67,32 +68,33 @@ Worst slack per mode and corner, with extracted parasitics and 5% OCV.
    * - func
      - ss, 1.60 V, 100 C
      - +0.765
-     - +0.370
+     - +0.507
    * - func
      - tt, 1.80 V, 25 C
      - +4.160
-     - +0.200
+     - +0.256
    * - func
      - ff, 1.95 V, -40 C
      - +5.018
-     - +0.119
+     - +0.150
    * - shift
      - ss, 1.60 V, 100 C
      - +21.456
-     - +0.370
+     - +0.507
    * - shift
      - tt, 1.80 V, 25 C
      - +22.935
-     - +0.200
+     - +0.256
    * - shift
      - ff, 1.95 V, -40 C
      - +23.515
-     - +0.119
+     - +0.150
 
 The worst setup path runs in the dwell-end unit, from the phase output of
 its CORDIC (``u_dwell_end.u_cordic.out_phase[1]``) to ``e1_dphi[13]``. The
-worst hold path at ff runs from ``scan_in[0]`` into the scan input of
-``u_refl_pipe.data_a[0]``. Port skew at the clk port registers is 0.219 ns
+worst hold path at ff runs from ``u_dwell_end.e2_mag[16]`` into the scan
+input of ``u_dwell_end.u_cordic.x_q[16][9]``, at the repair's 0.15 ns
+margin. Port skew at the clk port registers is 0.219 ns
 at ss (limit 0.5), clock-pin slew 0.122 ns (limit 0.15).
 
 Physical and electrical
@@ -106,17 +108,17 @@ Physical and electrical
    * - Die, core
      - 2771.96 x 1855.04 um, 2751.72 x 1833.28 um
    * - Placed cells, utilization
-     - 57,830 (no taps or fill), 46.8%
+     - 57,868 (no taps or fill), 46.9%
    * - Synthesized cells
      - 51,121 (50,809 without buffers and ties), 12,224 registers
    * - Wire length, vias
-     - 2.999 m, 492,394
+     - 2.999 m, 492,593
    * - Router markers, opens, shorts, antenna nets
      - 0, 0, 0, 0
    * - DRC markers (kit deck, 236 rules)
      - 0
    * - LVS
-     - 440,020 instances, 62,578 nets, 464 ports matched
+     - 440,037 instances, 62,616 nets, 464 ports matched
    * - Static IR drop
      - VDD 0.70% (12.6 mV), VSS 0.66% (11.9 mV), limit 3%
    * - Power, workload run at tt
@@ -169,7 +171,7 @@ it, since they read its reports.
 Layout
 ------
 
-.. image:: routed_9e71160.png
+.. image:: routed_69283c4.png
    :width: 640
    :alt: routed layout: SRAM rows north and south, logic and bus in the channel
 
@@ -195,4 +197,4 @@ covers the kit's maximum, and the minimum is left to the chip's fill
 views. The ``rtl`` check left 795 of 37,330 compare points, all
 partial products of the pipelined multipliers, on 20,000 random cycles
 rather than a proof (the project's own proof covers them,
-runs/equivalence.rst). Hold at ff is +0.119 ns (runs/hold_margin.rst).
+runs/equivalence.rst).
