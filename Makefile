@@ -153,6 +153,7 @@ check-floorplan:
 -include reports.mk
 -include proofs.mk
 -include density.mk
+-include eco.mk
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks. The configuration names
