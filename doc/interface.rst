@@ -419,7 +419,10 @@ A read that ends with an error returns 0.
 
 #. The address is not mapped. This includes ``0x140 + 4k`` for k >= T and any
    address not in the register map below.
-#. A write goes to a read-only register (ID, STATUS, ALERTS, SLOTS).
+#. A write goes to a read-only register (ID, STATUS, SLOTS). From release 1.1
+   a write to ALERTS is accepted, because its RAISED field is write 1 to clear.
+   In release 1.0 ALERTS was read-only, and a write to it ended with
+   ``pslverr``.
 #. A write goes to CTRL or to a parameter register while ``SHADOW_BUSY`` is set
    or in the cycle of a block start that switches sets (see `Parameter sets`_).
 #. A parameter write carries a refused value: ``n_pulses`` outside T + 2 to 64,
@@ -477,10 +480,10 @@ These registers are not banked.
      - sticky framing errors, write 1 to clear
    * - 0x010
      - ALERTS
-     - 7:0
-     - RO
+     - see below
+     - RO, W1C
      - 0
-     - alert bit of each sector
+     - alert bit and sticky raise flag of each sector
    * - 0x014
      - SLOTS
      - 31:0
@@ -554,6 +557,45 @@ These registers are not banked.
      - sequence
      - an index, PRF or beam out of sequence in an open block, or index 0 in
        an open block
+
+ALERTS has the alert bit of each sector in bits 7:0 and, from release 1.1, a
+sticky RAISED flag for each sector in bits 15:8. The flight-warning software
+polls ALERTS at its own rate, so an alert that is raised and cleared between
+two reads is seen only in RAISED.
+
+.. list-table:: ALERTS fields
+   :header-rows: 1
+   :widths: 12 16 10 10 52
+
+   * - Bits
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 7:0
+     - alert
+     - RO
+     - 0
+     - bit s is the alert of sector s, as the tracker holds it
+   * - 15:8
+     - RAISED
+     - W1C
+     - 0
+     - bit 8 + s is set whenever the alert of sector s rises from 0 to 1
+       (release 1.1)
+
+RAISED bit 8 + s is set at the same ``clk`` edge at which the tracker sets
+alert bit s from 0 to 1, so no read returns a newly raised alert bit without
+its RAISED bit. The bit then stays set, through any later clearing of the
+alert, until an APB write with 1 in bit 8 + s. Writing 0 to a RAISED bit has
+no effect. Bits 7:0 stay read-only, and a write to them is ignored, so a write
+to ALERTS changes RAISED alone and ends with ``pslverr = 0``. ``rst_n`` clears
+RAISED with the alerts. ``presetn`` alone leaves it, because the register file
+is in the core domain.
+
+For example, with sector 2 raised and cleared between two reads, the second
+read returns 0x00000400. A write of 0x00000400 then clears bit 10, and the next
+read returns 0 unless sector 2 was raised again in between.
 
 A slot's beam in SLOTS is meaningful only while its valid bit in STATUS is set.
 The beam fields are not reset.
@@ -730,7 +772,7 @@ Each reset acts on its own domain. The table lists what each does alone.
        and tracker cleared
      - no effect
    * - registers
-     - all reset values, both parameter sets, errors cleared
+     - all reset values, both parameter sets, errors and RAISED cleared
      - no effect, the core runs on
    * - APB
      - accesses end with ``pslverr`` (see below)
@@ -779,6 +821,9 @@ Requests that meet
      - Outcome
    * - APB write of 1 to an ERRORS bit, and a new error of that kind
      - the error wins and the bit stays set
+   * - APB write of 1 to a RAISED bit, and a raise of that sector's alert
+       (release 1.1)
+     - the raise wins and the bit stays set
    * - parameter write, and a block start that keeps the active set
      - the write goes to the shadow set, which is not bound
    * - parameter write, and a block start that switches sets
