@@ -108,3 +108,27 @@ reason = "state_q is only ever loaded with the nine codes of state_t, so the def
 module = "registers"
 text = ["default: param_value = 32'd0;"]
 reason = "the case sits under hit_param, which already limits index to the fourteen parameter words 0 to 13, so the codes 14 and 15 never reach it"
+
+# What the ECO keeps of the routed 1.0 layout
+[frozen]
+start = "build/layout/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# ECO targets, set from the estimate of the two netlists before the first ECO
+# run: 244 cone cells and 8 flops added, 26 to 45 cells swept, about 430 nets
+# rerouted, each with a fifth more for timing repair; no unchanged cell moves
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 520
