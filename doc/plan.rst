@@ -196,7 +196,10 @@ in the ``alert_out`` queue, so the arithmetic does not stop in mid-pipeline.
 
 At the end of the pass ``alert_tracker`` updates the sector of the new beam
 (``beam[5:3]``) once, with hysteresis set by ``raise_count`` and
-``clear_count``, and the sector word carries the new state.
+``clear_count``, and the sector word carries the new state. From release 1.1
+the tracker also gives a raise strobe for each sector in the cycle whose edge
+sets its alert bit from 0 to 1, and the register file keeps it in the sticky
+RAISED field of ALERTS (see `Release 1.1: sector alert history`_).
 
 Unit latencies
 --------------
@@ -419,8 +422,8 @@ Resets
 ======
 
 Each reset acts on its own domain. ``rst_n`` resets the core: framing state,
-valid bits, map slot valid bits, the tracker, the alert FIFO and both parameter
-sets. The memories keep their contents, but nothing reads a location before a
+valid bits, map slot valid bits, the tracker, the RAISED flags (release 1.1),
+the alert FIFO and both parameter sets. The memories keep their contents, but nothing reads a location before a
 block or pass of the new epoch has written it, so no output depends on data from
 before the reset. While the core is in reset, no port accepts a transfer. The
 APB side sees the core reset through a separate synchronizer and ends accesses
@@ -920,3 +923,45 @@ side west to east) inside a die of 2771.96 um by 1855.04 um (5.142 mm2),
 with a starting utilization of 45.8% counted as sign-off counts it (cells
 with scan flops and taps, plus the eight SRAMs, over the core) and 46.9% in
 the routed layout (see `Outline`_).
+
+Release 1.1: sector alert history
+=================================
+
+Release 1.0 is the clean sign-off of commit 69283c4. The flight-warning
+software polls ALERTS over APB at its own rate, so a sector whose alert is
+raised and cleared again between two reads (the tracker clears it after
+``clear_count`` quiet passes) was never seen there, although the alert stream
+carried it. Release 1.1 adds a sticky RAISED field to ALERTS, in bits 15:8,
+write 1 to clear. The interface specification (sections Control and status,
+APB and Requests that meet) gives its rules, each marked as from release 1.1.
+
+The change is small and stays in the ``clk`` domain. ``alert_tracker`` gives
+a raise strobe for sector s in the cycle whose edge sets alert bit s from 0 to
+1, and ``registers`` holds eight RAISED flops, set by the strobe at that same
+edge. We take the strobe rather than a registered copy of the alert bits, so
+that no read sees a new alert bit without its RAISED bit. A raise and a clear
+of the same bit in one cycle leave it set, as in ERRORS. RAISED is read
+through the same first read stage as the alert bits, so the read pipeline and
+the crossing to ``pclk`` are unchanged. The only new ``pslverr`` rule is that
+a write to ALERTS is no longer one.
+
+Release 1.1 is built as an ECO on the routed 1.0 database, so that the
+closed layout is kept. The RTL, bench, model and flow scripts of 1.0 stay as
+they are, and make still rebuilds the 1.0 database from them. The RTL, model
+and bench changes are patches in eco/, which make applies to a copy of the
+sources under build/. The copy is synthesized on sky130, as the reference for
+equivalence and the source of the new logic, and on IHP SG13G2 with the IHP
+wrappers, as the IHP reference of release 1.1.
+
+The ECO stages take the routed 1.0 database and copy into it the fan-in cones
+of the registers whose next state changed, taken from the copy's netlist.
+They place the new cells without moving any other cell, sweep the 1.0 gates
+that lose every load, spread the new flops over clock leaves of the register
+file by their spare load, stitch them into the scan chain that passes the
+register file, reroute only the touched nets, repair timing only on them,
+refill and write the GDS. Release 1.1 has its own sign-off configuration with
+the same locked limits, a table of what must stay frozen against the 1.0
+database (ports, pins and their order, outline, placement and the clock tree)
+with the ECO's own list of changed cells as its exceptions, and its own
+targets on the cells added, removed and moved and the nets rerouted.
+
