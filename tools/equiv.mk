@@ -10,7 +10,7 @@ EQUIV_NETLIST ?= $(LAYOUT_DIR)/3_2_scan_stitch.v
 EQUIV_DROP_PORTS = scan_out
 
 # Every clock of the design description
-EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 .PHONY: equiv
 
