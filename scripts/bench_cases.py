@@ -35,7 +35,10 @@ def read_runs(design_file):
         if "test" not in values:
             fail(f"{design_file}: the bench run {entry!r} names no test")
         suffix = [f"{key.split('_')[0]}{value.replace('.', 'p')}" for key, value in values.items() if key != "test"]
-        runs.append({"name": "_".join([values["test"]] + suffix), "test": values["test"], "plusargs": plusargs})
+        # +then names a second case that the bench runs after the first, in a new epoch
+        cases = [values["test"]] + ([values["then"]] if "then" in values else [])
+        runs.append({"name": "_".join([values["test"]] + suffix), "test": values["test"], "cases": cases,
+                     "plusargs": plusargs})
 
     names = [run["name"] for run in runs]
     twice = sorted({name for name in names if names.count(name) > 1})
@@ -99,14 +102,15 @@ def main():
     runs = read_runs(args.design)
 
     for run in runs:
-        files = [f"{run['test']}.stim", f"{run['test']}.exp"]
+        files = [f"{case}.{kind}" for case in run["cases"] for kind in ("stim", "exp")]
         missing = [name for name in files if not Path(args.cases, name).is_file()]
         if missing:
             fail(f"bench run {run['name']}: {args.cases} lacks {' and '.join(missing)}")
 
     # A case that no run names would go untested at sign-off as well
     cases = sorted(path.stem for path in Path(args.cases).glob("*.stim"))
-    unnamed = [case for case in cases if case not in {run["test"] for run in runs}]
+    named = {case for run in runs for case in run["cases"]}
+    unnamed = [case for case in cases if case not in named]
     if not cases or unnamed:
         fail(f"{args.cases}: {len(cases)} cases, of which no bench run names {' '.join(unnamed) or '-'}")
 
