@@ -11,6 +11,8 @@ REPORT_DIR = $(BUILD)/reports
 LOG_DIR = $(BUILD)/logs
 STAMP_DIR = $(BUILD)/stamps
 VIEW_DIR = $(BUILD)/views
+# Stage whose results the checks read
+FINAL_STAGE ?= 6_final
 # The sign-off's own folder, which the checks after it read
 SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_LOG = $(BUILD)/signoff/$(DESIGN).log
@@ -36,11 +38,20 @@ export FLOW_MODE_PINS_FREE = 1
 all: place
 
 # Content stamps: a stage reruns when the hash of its inputs and settings changes.
+# With LAYOUT_FROZEN set (the checks of a later release in its own build
+# folder), the stamp of every layout and route stage stops the make before
+# anything runs.
+FROZEN_STAGES = $(if $(LAYOUT_FROZEN),$(LAYOUT_STAGES) $(ROUTE_STAGES))
 define stamp
+ifeq ($(filter $(1),$(FROZEN_STAGES)),)
 $(STAMP_DIR)/$(1).sha: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+else
+$(STAMP_DIR)/$(1).sha: FORCE
+	@echo "FAIL $(LAYOUT_DIR)/$(1).odb: a stage of the 1.0 layout, not built here"; exit 1
+endif
 endef
 
 # Run-time SRAM views
@@ -141,8 +152,9 @@ PLACED_DEF ?= $(LAYOUT_DIR)/3_2_scan_stitch.def
 ci-flow: $(REPORT_DIR)/ci_checks.txt
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
 
+FLOORPLAN_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(LAYOUT_DIR)/2_3_scan_swap.def \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_START_DEF) \
 	    --config flow/config.mk \
 	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 

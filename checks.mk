@@ -2,18 +2,28 @@
 
 include tools/sim.mk
 
+# Sources the checks read. A patched copy passes its own folders, and the
+# bench scripts are told the description and cases only when they are not
+# the default ones.
+RTL_DIR ?= rtl
+BENCH_DIR ?= tb
+DESIGN_JSON ?= design.json
+CASES_DIR ?= tests/cases
+design_option = $(if $(filter-out design.json,$(DESIGN_JSON)), --design $(DESIGN_JSON))
+cases_option = $(if $(filter-out tests/cases,$(CASES_DIR)), --cases $(CASES_DIR))
+
 .PHONY: scan-sim scan-sim-faults xcheck xcheck-faults equiv-final ihp-synth ihp-timing ihp-sim
 
 KIT_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SRAM_MODELS = $(SRAM_MACROS:%=tb/models/%.v)
+SRAM_MODELS = $(SRAM_MACROS:%=$(BENCH_DIR)/models/%.v)
 # Functional cell models, with a 1 ns clock-to-output on flops and latches
 # so that zero-delay clock buffers and gates cannot race the data.
 KIT_DEFINES = FUNCTIONAL UNIT_DELAY=\#1
 
 # Scan shift on the final netlist, with its clock tree and repair buffers
 # (SCAN_STAGE=3_4_detail_place takes the placed one)
-SCAN_STAGE ?= 6_final
+SCAN_STAGE ?= $(FINAL_STAGE)
 SCAN_DIR = $(BUILD)/scan
 SCAN_NETLIST = $(SCAN_DIR)/$(SCAN_STAGE).v
 SCAN_CHAIN_REPORT = $(REPORT_DIR)/scan_chains.txt
@@ -22,7 +32,7 @@ $(SCAN_NETLIST): $(LAYOUT_DIR)/$(SCAN_STAGE).odb scripts/write_netlist.tcl
 	@mkdir -p $(@D) $(LOG_DIR)
 	NETLIST_DB=$< NETLIST_FILE=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl > $(LOG_DIR)/scan_netlist.log 2>&1
 
-scan_sim = python3 scripts/scan_sim.py --chains $(SCAN_CHAIN_REPORT) --bench tb/scan_shift_tb.sv --lockup-cell $(LOCKUP_CELL) \
+scan_sim = python3 scripts/scan_sim.py --chains $(SCAN_CHAIN_REPORT) --bench $(BENCH_DIR)/scan_shift_tb.sv --lockup-cell $(LOCKUP_CELL) \
     --sim '$(call SIM_RUN,scan_shift_tb) $(SIM_GATE_FLAGS)' --source $(KIT_MODELS) $(SRAM_MODELS) \
     --define $(KIT_DEFINES)
 
@@ -51,8 +61,8 @@ XCHECK_DIR = $(BUILD)/xcheck
 XCHECK_CASES = workload core_reset apb_resets
 XCHECK_CYCLES = 20000
 xcheck_run = python3 scripts/xcheck.py --sim '$(call SIM_RUN,xcheck_tb)' --define $(KIT_DEFINES) \
-    --include $(RTL_INCLUDE) --source $(KIT_MODELS) $(SRAM_MODELS) $(RTL_SOURCES) tb/tb_crocoite.sv tb/xcheck_tb.sv \
-    --cycles $(XCHECK_CYCLES)
+    --include $(RTL_INCLUDE) --source $(KIT_MODELS) $(SRAM_MODELS) $(RTL_SOURCES) $(BENCH_DIR)/tb_crocoite.sv $(BENCH_DIR)/xcheck_tb.sv \
+    --cycles $(XCHECK_CYCLES)$(cases_option)
 
 xcheck:
 	@mkdir -p $(REPORT_DIR)
@@ -64,23 +74,23 @@ XCHECK_FAULT_DIR = $(XCHECK_DIR)/faults
 
 xcheck-faults:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/rtl_fault.py --source rtl/alert_out.sv --drop "count <= '0;" \
+	python3 scripts/rtl_fault.py --source $(RTL_DIR)/alert_out.sv --drop "count <= '0;" \
 	    --output $(XCHECK_FAULT_DIR)/alert_count/alert_out.sv
-	python3 scripts/rtl_fault.py --source rtl/refl_pipe.sv --drop "refl_out_valid <= 1'b0;" \
+	python3 scripts/rtl_fault.py --source $(RTL_DIR)/refl_pipe.sv --drop "refl_out_valid <= 1'b0;" \
 	    --output $(XCHECK_FAULT_DIR)/refl_valid/refl_pipe.sv
 	{ $(expect_fail) --name "alert_out.count without reset" --log $(XCHECK_FAULT_DIR)/alert_count.txt \
 	    --expect '^FAIL xcheck:' --expect '^  workload: alert_valid unknown' -- \
 	    $(xcheck_run) --test workload --work $(XCHECK_FAULT_DIR)/alert_count \
-	    --replace rtl/alert_out.sv=$(XCHECK_FAULT_DIR)/alert_count/alert_out.sv && \
+	    --replace $(RTL_DIR)/alert_out.sv=$(XCHECK_FAULT_DIR)/alert_count/alert_out.sv && \
 	  $(expect_fail) --name "refl_pipe.refl_out_valid without reset" --log $(XCHECK_FAULT_DIR)/refl_valid.txt \
 	    --expect '^FAIL xcheck:' --expect '^  workload: refl_out_valid unknown' -- \
 	    $(xcheck_run) --test workload --work $(XCHECK_FAULT_DIR)/refl_valid \
-	    --replace rtl/refl_pipe.sv=$(XCHECK_FAULT_DIR)/refl_valid/refl_pipe.sv; \
+	    --replace $(RTL_DIR)/refl_pipe.sv=$(XCHECK_FAULT_DIR)/refl_valid/refl_pipe.sv; \
 	} 2>&1 | tee $(REPORT_DIR)/xcheck_faults.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Equivalence of the final routed netlist with the RTL
 equiv-final:
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/6_final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v
 
 # IHP SG13G2 reference: the same RTL with the IHP wrappers, at the slow corner
 IHP_DIR = $(BUILD)/ihp
@@ -90,7 +100,7 @@ IHP_SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bis
 IHP_SRAM_LIBS = $(IHP_SRAM_MACROS:%=$(IHP_KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
 IHP_LEFS = $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(IHP_SRAM_MACROS:%=$(IHP_KIT)/sg13g2_sram/lef/%.lef)
-IHP_RTL_SOURCES = $(filter-out rtl/sky130/%,$(RTL_SOURCES)) $(sort $(wildcard rtl/ihp/*.sv))
+IHP_RTL_SOURCES = $(filter-out $(RTL_DIR)/sky130/%,$(RTL_SOURCES)) $(sort $(wildcard $(RTL_DIR)/ihp/*.sv))
 IHP_NETLIST = $(IHP_DIR)/synth/netlist.v
 IHP_PERIOD = 12.5
 
@@ -149,10 +159,10 @@ ihp-timing: $(IHP_NETLIST)
 IHP_MODELS = $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
     $(IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(IHP_SRAM_MACROS:%=$(IHP_KIT)/sg13g2_sram/verilog/%.v)
-IHP_BENCH_RUNS ?= design.json
+IHP_BENCH_RUNS ?= $(DESIGN_JSON)
 
 ihp-sim: $(IHP_NETLIST)
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite) $(SIM_GATE_FLAGS)' --define FUNCTIONAL \
-	    --source $(IHP_MODELS) $(IHP_NETLIST) tb/tb_crocoite.sv --design $(IHP_BENCH_RUNS) \
+	    --source $(IHP_MODELS) $(IHP_NETLIST) $(BENCH_DIR)/tb_crocoite.sv --design $(IHP_BENCH_RUNS)$(cases_option) \
 	    --label "IHP gate level" --work $(IHP_DIR)/sim 2>&1 | tee $(REPORT_DIR)/ihp_sim.txt; test $${PIPESTATUS[0]} -eq 0

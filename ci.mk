@@ -12,11 +12,16 @@ SIGNOFF_CONFIG = signoff/crocoite_pws.toml
 # must read the SDC with the mode pins held, so it runs without it.
 SIGNOFF_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES)
 
+# Release 1.1: the checks of the patched copy that need no layout. The
+# configuration names the copy's folder, which follows BUILD here.
+SIGNOFF_ECO_CONFIG = signoff/crocoite_pws_eco.toml
+SIGNOFF_ECO_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -D eco=$(ECO_DIR) -j $(CI_CORES)
+
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 
-CI_STEPS = ci-python ci-kit-cells ci-signoff ci-flow equiv ci-early check-floorplan
+CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan
 
-.PHONY: ci ci-python ci-kit-cells ci-signoff ci-early
+.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early
 
 # Every step runs, even after a failure, and the run fails if any step did.
 # build/ci/steps.tsv keeps each step's result and wall time.
@@ -39,14 +44,20 @@ ci:
 	done < $(CI_DIR)/steps.tsv; \
 	exit $$failed
 
-ci-python:
+# The model of release 1.1 is tested in the patched copy, in a run of its own
+# because its test files have the 1.0 names.
+ci-python: eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider model tests
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
 
 ci-kit-cells:
-	$(PYTHON) scripts/check_kit_cells.py rtl
+	$(PYTHON) scripts/check_kit_cells.py $(RTL_DIR)
 
 ci-signoff:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-signoff-eco: eco-src
+	$(SIGNOFF_ECO_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_eco
 
 ci-early:
 	$(SIGNOFF_RUN) --early $(EARLY_DEF) --out $(BUILD)/signoff/early

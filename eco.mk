@@ -40,3 +40,7 @@ $(ECO_DIR)/synth/netlist.v: $(ECO_SRC)/.patched FORCE
 	$(ECO_MAKE) synth
 
 eco-synth: $(ECO_DIR)/synth/netlist.v
+
+-include eco_checks.mk
+
+-include flow/eco.mk

@@ -6,7 +6,13 @@ PROOF_DIR = $(BUILD)/proofs
 
 # Mutant 5: bit 1 of the lag compare's input held at 1 changes nothing at
 # NOTCH_TAPS = 3, and bit 0 held at 1 must be found to change tap_hist.
+# The proof script reads rtl/ in the folder it runs in, so the proof of a
+# patched copy runs in the copy's folder.
+ifeq ($(RTL_DIR),rtl)
 lag_proof = env LAG_WORK=$(PROOF_DIR)/lag yosys -c scripts/notch_lag_proof.tcl
+else
+lag_proof = env --chdir=$(dir $(RTL_DIR)) LAG_WORK=$(abspath $(PROOF_DIR)/lag) yosys -c $(CURDIR)/scripts/notch_lag_proof.tcl
+endif
 
 lag-proof:
 	@mkdir -p $(PROOF_DIR) $(REPORT_DIR)
@@ -20,19 +26,19 @@ lag-proof:
 # Mutant 102: every bench case on the RTL with a check bound into dwell_end
 # that pass_start never comes outside IDLE. Without the hold on smp_ready
 # (stream_in never owes a PRF B pass) the check must fire.
-START_CHECK = tb/dwell_end_check.sv
+START_CHECK = $(BENCH_DIR)/dwell_end_check.sv
 START_DIR = $(PROOF_DIR)/start
 START_FAULT = $(START_DIR)/no_hold/stream_in.sv
-start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)' --define $(KIT_DEFINES) \
+start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)'$(design_option)$(cases_option) --define $(KIT_DEFINES) \
     --source $(KIT_MODELS) $(SRAM_MODELS)
 
 start-check:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/rtl_fault.py --source rtl/stream_in.sv --drop "pass_owed <= 1'b1;" --output $(START_FAULT)
-	{ $(start_run) $(RTL_SOURCES) tb/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
+	python3 scripts/rtl_fault.py --source $(RTL_DIR)/stream_in.sv --drop "pass_owed <= 1'b1;" --output $(START_FAULT)
+	{ $(start_run) $(RTL_SOURCES) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
 	      --work $(START_DIR)/rtl && \
 	  $(expect_fail) --name "stream_in without the PRF B hold" --log $(START_DIR)/no_hold.txt --expect '^FAIL ' -- \
-	      $(start_run) $(patsubst rtl/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) tb/tb_crocoite.sv $(START_CHECK) \
+	      $(start_run) $(patsubst $(RTL_DIR)/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) \
 	      --label "RTL without the PRF B hold" --work $(START_DIR)/no_hold && \
 	  { grep -l 'dwell_end: pass_start asserted' $(START_DIR)/no_hold/*.log || \
 	      { echo "FAIL start check: the faulty RTL failed the bench, but not the start check"; exit 1; }; }; \

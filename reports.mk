@@ -9,7 +9,7 @@ RISK_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_ss.spef
 RISK_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 RISK_SIGNOFF_CSV = $(REPORT_DIR)/signoff_figures.csv
 RISK_TOLERANCE ?= 0.005
-risk_env = RISK_LAYOUT=$(LAYOUT_DIR)/6_final.def RISK_SPEF=$(RISK_SPEF) RISK_SDC=$(FLOW_SDC) \
+risk_env = RISK_LAYOUT=$(LAYOUT_DIR)/$(FINAL_STAGE).def RISK_SPEF=$(RISK_SPEF) RISK_SDC=$(FLOW_SDC) \
     RISK_SIGNOFF_CSV=$(RISK_SIGNOFF_CSV) RISK_TOLERANCE=$(RISK_TOLERANCE)
 
 # The sign-off's figures as name,figure,value rows
@@ -18,7 +18,7 @@ $(RISK_SIGNOFF_CSV): $(RISK_SIGNOFF_REPORT)
 	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 	    print("\n".join(f"$(DESIGN),{name},{value}" for name, value in figures.items()))' $< > $@
 
-risk-paths: $(LAYOUT_DIR)/6_final.def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
+risk-paths: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
 	$(risk_env) RISK_REPORT=$(REPORT_DIR)/risk_paths.txt $(HANDOFF_OPENROAD) scripts/risk_paths.tcl \
 	    2>&1 | tee $(LOG_DIR)/risk_paths.log; test $${PIPESTATUS[0]} -eq 0
@@ -26,7 +26,7 @@ risk-paths: $(LAYOUT_DIR)/6_final.def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_C
 # The risk report must fail where a group finds no path (the stages named
 # the wrong way round) and where the sign-off's figure is missing.
 RISK_FAULT_DIR = $(BUILD)/risk_faults
-risk-paths-faults: $(LAYOUT_DIR)/6_final.def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
+risk-paths-faults: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
 	@mkdir -p $(RISK_FAULT_DIR)
 	grep -v ',setup_slack_ns,' $(RISK_SIGNOFF_CSV) > $(RISK_FAULT_DIR)/signoff.csv
 	python3 scripts/expect_fail.py --name "risk paths, stages swapped" --log $(RISK_FAULT_DIR)/swapped.log \
@@ -39,16 +39,16 @@ risk-paths-faults: $(LAYOUT_DIR)/6_final.def $(RISK_SPEF) $(SRAM_LIBS) $(RISK_SI
 
 # Clock insertion delay at each corner, each in a session of its own
 INSERTION_CORNERS = ss tt ff
-ss_CLOCK_LIB = $(SLOW_LIB)
-tt_CLOCK_LIB = $(TYPICAL_LIB)
-ff_CLOCK_LIB = $(FAST_LIB)
-ss_CLOCK_SPEF = $(HANDOFF_DIR)/$(DESIGN)_ss.spef
-tt_CLOCK_SPEF = $(HANDOFF_DIR)/$(DESIGN)_tt.spef
-ff_CLOCK_SPEF = $(HANDOFF_DIR)/$(DESIGN)_ff.spef
+ss_INSERTION_LIB = $(SLOW_LIB)
+tt_INSERTION_LIB = $(TYPICAL_LIB)
+ff_INSERTION_LIB = $(FAST_LIB)
+ss_INSERTION_SPEF = $(HANDOFF_DIR)/$(DESIGN)_ss.spef
+tt_INSERTION_SPEF = $(HANDOFF_DIR)/$(DESIGN)_tt.spef
+ff_INSERTION_SPEF = $(HANDOFF_DIR)/$(DESIGN)_ff.spef
 
-$(REPORT_DIR)/clock_insertion_%.txt: $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_%.spef scripts/clock_insertion.tcl $(FLOW_SDC) $(SRAM_LIBS)
+$(REPORT_DIR)/clock_insertion_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/$(DESIGN)_%.spef scripts/clock_insertion.tcl $(FLOW_SDC) $(SRAM_LIBS)
 	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
-	CLOCK_CORNER=$* CLOCK_LIB=$($*_CLOCK_LIB) CLOCK_SPEF=$($*_CLOCK_SPEF) CLOCK_LAYOUT=$(LAYOUT_DIR)/6_final.def \
+	CLOCK_CORNER=$* CLOCK_LIB=$($*_INSERTION_LIB) CLOCK_SPEF=$($*_INSERTION_SPEF) CLOCK_LAYOUT=$(LAYOUT_DIR)/$(FINAL_STAGE).def \
 	    CLOCK_SDC=$(FLOW_SDC) CLOCK_INSERTION_REPORT=$@ $(HANDOFF_OPENROAD) scripts/clock_insertion.tcl \
 	    > $(LOG_DIR)/clock_insertion_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clock_insertion_$*.log; exit 1; }
 

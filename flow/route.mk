@@ -65,17 +65,20 @@ $(REPORT_DIR)/clocks_cts_%.txt: $(LAYOUT_DIR)/4_2_cts_repair.odb flow/report_clo
 	STAGE=clocks STAGE_INPUT=$< CLOCK_MODE=$* CLOCK_REPORT=$(@F) $(LAYOUT_RUN) flow/report_clocks.tcl \
 	    > $(LOG_DIR)/clocks_cts_$*.log 2>&1 || { tail -20 $(LOG_DIR)/clocks_cts_$*.log; exit 1; }
 
-$(REPORT_DIR)/clocks_final_%.txt: $(LAYOUT_DIR)/6_final.odb flow/report_clocks.tcl constraints/%.sdc
-	STAGE=clocks STAGE_INPUT=$< CLOCK_MODE=$* CLOCK_REPORT=$(@F) SPEF_BASE=$(LAYOUT_DIR)/6_final \
+$(REPORT_DIR)/clocks_final_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/report_clocks.tcl constraints/%.sdc
+	STAGE=clocks STAGE_INPUT=$< CLOCK_MODE=$* CLOCK_REPORT=$(@F) SPEF_BASE=$(LAYOUT_DIR)/$(FINAL_STAGE) \
 	    $(LAYOUT_RUN) flow/report_clocks.tcl > $(LOG_DIR)/clocks_final_$*.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/clocks_final_$*.log; exit 1; }
 
 # GDS from the final DEF, with the kit's cell layouts and the SRAMs'
+# A frozen layout comes with its GDS, which is read and never written here.
+ifndef LAYOUT_FROZEN
 $(eval $(call stamp,gds,$(LAYOUT_DIR)/6_final.def flow/gds_merge.py $(SRAM_LEFS),$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)))
 $(GDS_FILE): $(STAMP_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/6_final.def --top $(DESIGN) --tech $(KLAYOUT_TECH) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) --out $@ \
 	    2>&1 | tee $(LOG_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+endif
 
 # Hand-off views
 # Every view is built from the final database into one folder, with a
@@ -102,7 +105,7 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 # the via resistance of the kit's nominal technology LEF at every corner.
 VIA_RESISTANCE_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/6_final.def flow/extract.tcl $(SRAM_LEFS)
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(LAYOUT_DIR)/$(FINAL_STAGE).def flow/extract.tcl $(SRAM_LEFS)
 	@mkdir -p $(@D) $(LOG_DIR)
 	EXTRACT_DEF=$< EXTRACT_RULES=$($*_RC_RULES) EXTRACT_SPEF=$@ VIA_RESISTANCE_LEF=$(VIA_RESISTANCE_LEF) \
 	    $(HANDOFF_OPENROAD) flow/extract.tcl > $(LOG_DIR)/handoff_extract_$*.log 2>&1 \
@@ -113,10 +116,10 @@ $(LAYOUT_DIR)/view.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(LAYOUT_DIR)/view.sdc flow/views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/$(DESIGN)_%.spef $(LAYOUT_DIR)/view.sdc flow/views.tcl
 	FLOW_MODE_PINS_FREE=0 VIEW_CORNER=$* VIEW_LIB=$($*_VIEW_LIB) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
 	    VIEW_SDC=$(LAYOUT_DIR)/view.sdc VIEW_LEF=$(if $(filter tt,$*),$(HANDOFF_DIR)/$(DESIGN).lef) \
-	    STAGE_INPUT=$(LAYOUT_DIR)/6_final.odb $(LAYOUT_RUN) flow/views.tcl \
+	    STAGE_INPUT=$(LAYOUT_DIR)/$(FINAL_STAGE).odb $(LAYOUT_RUN) flow/views.tcl \
 	    > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_tt.lib ;
@@ -125,10 +128,10 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_DIR)/$(DESIGN)_tt.lib ;
 $(HANDOFF_DIR)/$(DESIGN).gds: $(GDS_FILE)
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
+$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/$(FINAL_STAGE).v
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_DIR)/$(DESIGN).pg.v: $(LAYOUT_DIR)/6_final.pg.v
+$(HANDOFF_DIR)/$(DESIGN).pg.v: $(LAYOUT_DIR)/$(FINAL_STAGE).pg.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -139,10 +142,10 @@ $(HANDOFF_DIR)/$(DESIGN).pg.v: $(LAYOUT_DIR)/6_final.pg.v
 # on the final DEF picks the same reference registers as the sign-off,
 # where the router's session picked others and moved port slacks by 10 ps.
 handoff_sdc_env = env -u SDC_DRIVER_CELL -u SDC_TYPICAL_MACROS FLOW_MODE_PINS_FREE=0 \
-    HANDOFF_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" HANDOFF_DEF=$(LAYOUT_DIR)/6_final.def
+    HANDOFF_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" HANDOFF_DEF=$(LAYOUT_DIR)/$(FINAL_STAGE).def
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)_$(2).sdc: constraints/$(1).sdc $(LAYOUT_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
+$(HANDOFF_DIR)/$(1)_$(2).sdc: constraints/$(1).sdc $(LAYOUT_DIR)/$(FINAL_STAGE).def $(HANDOFF_DIR)/$(DESIGN)_$(2).spef \
     scripts/handoff_sdc.tcl $(SDC_HELPER)
 	$$(handoff_sdc_env) HANDOFF_TREE=1 HANDOFF_CORNER=$$($(2)_CORNER_NAME) HANDOFF_SOURCE_SDC=$$< \
 	    HANDOFF_LIBERTY="$$($(2)_VIEW_LIB) $$(KIT_SRAM_LIBS)" HANDOFF_SPEF=$$(HANDOFF_DIR)/$$(DESIGN)_$(2).spef \
@@ -216,7 +219,7 @@ clocks: $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_cts_%.txt) $(CLOCK_MODES:%=$(REPORT
 layout: final gds $(REPORT_DIR)/final.png
 
 # Picture of the routed layout, drawn by OpenROAD from the DEF
-$(REPORT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def
+$(REPORT_DIR)/final.png: $(LAYOUT_DIR)/$(FINAL_STAGE).def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
 	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
 

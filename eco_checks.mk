@@ -1,0 +1,47 @@
+# Own checks of release 1.1 on the patched copy and the ECO's layout
+
+# Each check runs as its 1.0 target in a second make in the ECO's folder.
+# There the final stage is the ECO's, the layout of 1.0 is frozen, and the
+# bench, cases and description are the copy's.
+ECO_FINAL_STAGE = eco_final
+ECO_CHECK_MAKE = $(ECO_MAKE) FINAL_STAGE=$(ECO_FINAL_STAGE) LAYOUT_FROZEN=1 RTL_DIR=$(ECO_SRC)/rtl \
+    BENCH_DIR=$(ECO_SRC)/tb CASES_DIR=$(ECO_SRC)/tests/cases DESIGN_JSON=$(ECO_DESIGN)
+
+# The ECO keeps the floorplan of 1.0, so its floorplan check starts from
+# the 1.0 scan swap.
+ECO_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
+
+ECO_SECOND_MAKE_CHECKS = eco-scan-sim eco-xcheck eco-equiv-final eco-ihp-timing eco-ihp-sim eco-check-floorplan \
+    eco-density eco-lag-proof eco-start-check eco-clock-insertion eco-lef-pins
+ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault
+ECO_OWN_CHECKS_AFTER = eco-handoff-timing eco-handoff-timing-faults eco-risk-paths
+
+.PHONY: eco-views $(ECO_SECOND_MAKE_CHECKS) $(ECO_OWN_CHECKS_AFTER)
+
+# What each needs of the copy; none builds the ECO's layout
+eco-scan-sim eco-xcheck eco-ihp-timing eco-ihp-sim eco-lag-proof eco-start-check eco-views: eco-src
+eco-equiv-final: eco-src eco-synth
+
+# The floorplan check reads the run-time SRAM LEFs without making them
+eco-check-floorplan: ECO_CHECK_ARGS = PLACED_DEF=$(ECO_DIR)/layout/$(ECO_FINAL_STAGE).def \
+    FLOORPLAN_START_DEF=$(ECO_START_DEF) $(SRAM_MACROS:%=$(ECO_DIR)/views/%.lef)
+
+$(ECO_SECOND_MAKE_CHECKS) $(ECO_OWN_CHECKS_AFTER) eco-views: eco-%:
+	+$(ECO_CHECK_MAKE) $(ECO_CHECK_ARGS) $*
+
+# The bench on a copy whose RAISED is set one cycle after the alert bit, from
+# a registered strobe: the check of every ALERTS read must fail it.
+ECO_FAULT_DIR = $(ECO_DIR)/faults
+ECO_LATE_RTL = $(ECO_FAULT_DIR)/raise_late/src/rtl/registers.sv
+
+.PHONY: eco-bench-fault
+eco-bench-fault: eco-src
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/raise_late_fault.py --source $(ECO_SRC) --output $(ECO_FAULT_DIR)/raise_late/src
+	$(expect_fail) --name "RAISED one cycle after the alert bit" --log $(ECO_FAULT_DIR)/raise_late.txt \
+	    --expect '^FAIL ' --expect 'without their RAISED bits' -- \
+	    python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)' --define $(KIT_DEFINES) \
+	    --source $(KIT_MODELS) $(SRAM_MODELS) $(patsubst $(ECO_SRC)/rtl/registers.sv,$(ECO_LATE_RTL),$(ECO_RTL_SOURCES)) \
+	    $(ECO_SRC)/tb/tb_crocoite.sv --design $(ECO_DESIGN) --cases $(ECO_SRC)/tests/cases \
+	    --label "RTL with RAISED one cycle late" --work $(ECO_FAULT_DIR)/raise_late/run \
+	    2>&1 | tee $(ECO_DIR)/reports/bench_fault.txt; test $${PIPESTATUS[0]} -eq 0
