@@ -196,3 +196,83 @@ the history fill, alert back-pressure without deadlock, the 260-cycle
 throughput, macro areas, the four-tap rows and channel, routing capacity in the
 strips, gaps and bus corridor, edge pin counts, bus and read-path budgets, the
 crossing bound, hold margins and the IR budget.
+
+Release 1.1
+-----------
+
+The plan's section Release 1.1 (sector alert history) was reviewed once
+more, against the requirements, the plan and the released 1.0 sources.
+Five findings were shown with a failing case (ECO-1 to ECO-5), and the plan
+was changed for each. The same review found sound: a raise, read and clear,
+a raise and a clear in one cycle, either reset alone, an access in the first
+cycle after each reset, the read pipeline, the crossing and the ``pslverr``
+rules, and the balance of the scan chains with the new flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - The new read-value and error cones leave 1.0 gates without loads (the
+       ID, STATUS and SLOTS select gates of the same read bits). Sweeping
+       them, or resizing a driver that cannot grow in place among locked
+       neighbours, shows as removed and moved cells in the frozen check.
+     - medium
+     - A driver is resized only where the larger cell fits in place, else
+       buffered. The ECO writes out every swept and resized cell, and they
+       stand as exceptions of the frozen check with a reason. The targets on
+       removed and moved cells come from that list.
+     - the ECO configuration's ``frozen`` and ``goals`` checks; run record
+       Release 1.1 ECO
+     - open
+   * - ECO-2
+     - Eight new clock pins (about 20 fF and their wire) on one frozen
+       ``clkbuf_8`` leaf at about 0.10 ns take its pins to about 0.15 ns at
+       tt, the clock slew limit, and a resized or added leaf changes the
+       frozen clock tree.
+     - medium
+     - The new flops are spread over clock leaves of the register file by
+       their measured spare load (or one leaf buffer is added and listed as
+       an exception), and the clock pin slew is checked before routing.
+     - the ECO configuration's ``clocks`` check at every corner; leaf slews
+       before and after in the run record Release 1.1 ECO
+     - open
+   * - ECO-3
+     - The IHP reference still reads the frozen RTL, so release 1.1 would
+       hand over a 1.0 IHP netlist in which an ALERTS write ends with
+       ``pslverr``, and the patched bench fails at its first RAISED clear.
+     - medium
+     - The patched copy is synthesized for IHP too, timed at 80 MHz with
+       estimated wires, and runs the whole patched bench at gate level. That
+       netlist is the one in the 1.1 hand-off set.
+     - ``make eco-ihp-timing`` and ``make eco-ihp-sim``
+     - open
+   * - ECO-4
+     - With the change kept only in a patch, the interface specification
+       still calls ALERTS read-only with ``pslverr`` on a write, so a
+       verification from it fails at the first ALERTS write.
+     - medium
+     - The interface specification and the plan are updated in place and
+       mark RAISED, its clear rule, the changed ``pslverr`` cause and the new
+       row of Requests that meet as from release 1.1.
+     - the patched bench, whose ``alerts`` case follows the interface
+       specification
+     - open
+   * - ECO-5
+     - With RAISED set one cycle after the alert bit, a read between the two
+       edges returns the alert set but not marked raised.
+     - low
+     - RAISED is set from a raise strobe of ``alert_tracker``, at the same
+       edge as the alert bit.
+     - ``+test=apb_resets +then=alerts`` (reads from two cycles before to two
+       after a raise, and a check of every ALERTS read against the model);
+       ``make eco-bench-fault`` shows a copy with RAISED one cycle late
+       failing it
+     - open
+
