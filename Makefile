@@ -167,9 +167,13 @@ check-floorplan:
 -include density.mk
 -include eco.mk
 
+# The hand-off set of release 1.1 beside that of 1.0
+views: eco-views
+
 # Sign-off: the whole layout and its views from the committed sources, then
-# the sign-off command and the project's own checks. The configuration names
-# files under build/, so this runs with the default BUILD. The own checks run
+# the sign-off command and the project's own checks, for release 1.0 and then
+# for release 1.1, the ECO on the 1.0 layout. The configurations name files
+# under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
 # Every part runs, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -177,20 +181,25 @@ OWN_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim check-floorplan dens
     clock-insertion lef-pins
 OWN_CHECKS_AFTER = handoff-timing handoff-timing-faults risk-paths
 
+# $(call signoff_release,CONFIGURATION,OUT,LOG,CHECKS,CHECKS_AFTER)
+define signoff_release
+mkdir -p $(dir $(3)); \
+env -u FLOW_MODE_PINS_FREE signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) > $(3) 2>&1 & signoff_pid=$$!; \
+for check in $(4); do \
+    $(MAKE) --no-print-directory $$check PLACED_DEF=$(LAYOUT_DIR)/6_final.def || { echo "signoff: $$check failed"; failed=1; }; \
+done; \
+wait $$signoff_pid || failed=1; \
+cat $(3); \
+for check in $(5); do \
+    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
+done
+endef
+
 .PHONY: signoff
-signoff: layout views
-	@mkdir -p $(dir $(SIGNOFF_LOG))
+signoff: layout views eco-layout eco-views
 	@failed=0; \
-	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check PLACED_DEF=$(LAYOUT_DIR)/6_final.def || { echo "signoff: $$check failed"; failed=1; }; \
-	done; \
-	wait $$signoff_pid || failed=1; \
-	cat $(SIGNOFF_LOG); \
-	for check in $(OWN_CHECKS_AFTER); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
-	done; \
+	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
+	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
 	exit $$failed
 
 clean:

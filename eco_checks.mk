@@ -13,7 +13,10 @@ ECO_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
 
 ECO_SECOND_MAKE_CHECKS = eco-scan-sim eco-xcheck eco-equiv-final eco-ihp-timing eco-ihp-sim eco-check-floorplan \
     eco-density eco-lag-proof eco-start-check eco-clock-insertion eco-lef-pins
-ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault
+ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault eco-except-list
+# The sign-off's folder of 1.1, as SIGNOFF_OUT gives it in the second make
+ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/$(DESIGN)
+ECO_SIGNOFF_LOG = $(ECO_DIR)/signoff/$(DESIGN)_eco.log
 ECO_OWN_CHECKS_AFTER = eco-handoff-timing eco-handoff-timing-faults eco-risk-paths
 
 .PHONY: eco-views $(ECO_SECOND_MAKE_CHECKS) $(ECO_OWN_CHECKS_AFTER)
@@ -21,6 +24,7 @@ ECO_OWN_CHECKS_AFTER = eco-handoff-timing eco-handoff-timing-faults eco-risk-pat
 # What each needs of the copy; none builds the ECO's layout
 eco-scan-sim eco-xcheck eco-ihp-timing eco-ihp-sim eco-lag-proof eco-start-check eco-views: eco-src
 eco-equiv-final: eco-src eco-synth
+eco-views: eco-layout
 
 # The floorplan check reads the run-time SRAM LEFs without making them
 eco-check-floorplan: ECO_CHECK_ARGS = PLACED_DEF=$(ECO_DIR)/layout/$(ECO_FINAL_STAGE).def \
@@ -45,3 +49,18 @@ eco-bench-fault: eco-src
 	    $(ECO_SRC)/tb/tb_crocoite.sv --design $(ECO_DESIGN) --cases $(ECO_SRC)/tests/cases \
 	    --label "RTL with RAISED one cycle late" --work $(ECO_FAULT_DIR)/raise_late/run \
 	    2>&1 | tee $(ECO_DIR)/reports/bench_fault.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The frozen check's exceptions in the configuration of 1.1 must be exactly
+# the cells that the ECO swept or resized and the flops that it added. A cell
+# list with one more swept cell must fail.
+ECO_CELLS = $(ECO_DIR)/reports/eco_cells.txt
+eco_except = python3 scripts/eco_except.py --config signoff/crocoite_pws_eco.toml --registers 'u_registers.raised*'
+
+.PHONY: eco-except-list
+eco-except-list: $(ECO_CELLS)
+	@mkdir -p $(ECO_FAULT_DIR)
+	{ cat $(ECO_CELLS); echo "removed _000123_ sky130_fd_sc_hd__inv_1 not swept by the ECO"; } > $(ECO_FAULT_DIR)/eco_cells.txt
+	{ $(eco_except) --cells $(ECO_CELLS) && \
+	  $(expect_fail) --name "one more swept cell" --log $(ECO_FAULT_DIR)/except.txt --expect '^FAIL eco exceptions: 1 changed' -- \
+	      $(eco_except) --cells $(ECO_FAULT_DIR)/eco_cells.txt; \
+	} 2>&1 | tee $(ECO_DIR)/reports/except_list.txt; test $${PIPESTATUS[0]} -eq 0

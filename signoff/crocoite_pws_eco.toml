@@ -113,6 +113,20 @@ reason = "the case sits under hit_param, which already limits index to the fourt
 [frozen]
 start = "build/layout/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The ECO writes out every cell that it sweeps, resizes or adds (its cell
+# list in the run record Release 1.1 ECO). The removed gates are those of
+# the old ALERTS read value and error cones, which lost every load to the
+# copied cones; the eight new RAISED flops join clock leaves of the
+# register file. No cell is resized.
+except = [
+    "u_registers.raised*",
+    "_055744_", "_058227_", "_058228_", "_058229_", "_058230_", "_058231_",
+    "_058232_", "_058233_", "_066591_", "_066592_", "_066593_", "_066594_",
+    "_066595_", "_066596_", "_066597_", "_066598_", "_066599_", "_066600_",
+    "_066601_", "_066602_", "_067587_", "_069288_", "_070285_", "_071120_",
+    "_071121_", "_074117_", "_074133_", "rebuffer3029",
+]
+reason = "release 1.1 adds the RAISED flops of ALERTS on existing clock leaves and sweeps the 1.0 gates of the ALERTS read value and error cones that lost every load to the copied cones"
 
 # ECO targets, set from the estimate of the two netlists before the first ECO
 # run: 244 cone cells and 8 flops added, 26 to 45 cells swept, about 430 nets
