@@ -167,8 +167,10 @@ check-floorplan:
 -include density.mk
 -include eco.mk
 
-# The hand-off set of release 1.1 beside that of 1.0
+# The hand-off set of release 1.1 beside that of 1.0, from the first make
+ifndef LAYOUT_FROZEN
 views: eco-views
+endif
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks, for release 1.0 and then
