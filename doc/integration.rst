@@ -405,6 +405,33 @@ SRAMs take 66.2 mW and the clock 18.7 mW. The block has 57,868 placed cells
 block stays under the kit's maximum density on every layer (highest window
 30.9%, on met1), and the chip's fill must bring it up to the minimum.
 
+Release 1.1
+===========
+
+Release 1.1 adds the sticky RAISED field of ALERTS (interface
+specification, Control and status). It is an ECO on the routed layout of
+release 1.0, so the chip sees the same outline, pins, pin order, supply
+pins, placement of every 1.0 cell and clock tree. ``make views`` builds its
+hand-off set into ``build/eco/handoff``, beside the 1.0 set in
+``build/handoff``, with the same files and a manifest of its own. Its
+netlists hold 285 new cells (eight RAISED flops on existing clock leaves)
+and lack 28 swept gates, and its IHP reference netlist is synthesized from
+the patched RTL.
+
+Nothing changes at the ports: the same names, directions, layers and
+places, and the same port budgets and environment. The APB behaviour
+changes only at ALERTS, where a write now completes without ``pslverr``.
+
+Timing changes little. The worst setup path is new, from ``smp_tag[2]``
+through the tracker's raise strobe to a RAISED flop, +0.536 ns at ss
+against +0.765 ns in 1.0. Hold at ff is +0.147 ns (1.0: +0.150 ns), clock
+skew at the port registers stays within the limit (0.228 ns at ss), and the
+worst clock-pin slew is 121.7 ps at tt. The hand-off SDC of 1.1 reproduce
+the sign-off's slack at every endpoint within 0.1 ps, as for 1.0. Power
+(143.4 mW) and IR drop (12.6 mV on ``VDD``) are as in 1.0. Release 1.1 is
+not signed off: one target of the ECO, on the number of rerouted nets, is
+missed (run record Release 1.1 ECO).
+
 What the chip must provide
 ==========================
 
