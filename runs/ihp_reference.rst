@@ -249,3 +249,36 @@ counts a tree, leaves 0.28 ns. Nothing was routed or extracted, and the
 wires are estimated with one average RC per wire. Only the slow corner was
 timed, and hold was checked only as removal with ideal clocks. The
 gate-level runs have no delays.
+
+Release 1.1
+-----------
+
+Release 1.1 hands over its own IHP reference (review finding ECO-3): the
+patched copy of the RTL with the IHP wrappers, synthesized at the slow
+corner, placed with estimated wires and run through the whole patched bench
+at gate level (``make eco-ihp-timing eco-ihp-sim``). The figures are from
+the trial on commit 6d9ebb2; the release run repeats both targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Cells as synthesized (flops)
+     - 70,495 (12,224)
+     - 70,457 (12,232)
+   * - clk setup slack, placed with wires
+     - +0.940 ns
+     - +0.691 ns
+   * - Recovery slack, placed with wires
+     - +8.389 ns
+     - +8.323 ns
+   * - Gate-level runs
+     - 12 of 12 pass
+     - 12 of 12 pass, the ``alerts`` case included
+
+The worst clk path of 1.1 runs from ``smp_tag[1]`` to the enable of the
+parameter clock gate ``u_registers.g_set[0].g_param_gate[2]``, the same kind
+of path as the second worst of 1.0.
+What the 1.0 reference leaves unchecked holds for 1.1 too.
