@@ -230,7 +230,9 @@ rules, and the balance of the scan chains with the new flops.
        removed and moved cells come from that list.
      - the ECO configuration's ``frozen`` and ``goals`` checks; run record
        Release 1.1 ECO
-     - open
+     - ``frozen`` passes and the targets on removed and moved cells are met;
+       the target on rerouted nets is missed (pending), release run of
+       commit 852f561
    * - ECO-2
      - Eight new clock pins (about 20 fF and their wire) on one frozen
        ``clkbuf_8`` leaf at about 0.10 ns take its pins to about 0.15 ns at
@@ -242,7 +244,7 @@ rules, and the balance of the scan chains with the new flops.
        an exception), and the clock pin slew is checked before routing.
      - the ECO configuration's ``clocks`` check at every corner; leaf slews
        before and after in the run record Release 1.1 ECO
-     - open
+     - passes (release run of commit 852f561)
    * - ECO-3
      - The IHP reference still reads the frozen RTL, so release 1.1 would
        hand over a 1.0 IHP netlist in which an ALERTS write ends with
@@ -252,7 +254,7 @@ rules, and the balance of the scan chains with the new flops.
        estimated wires, and runs the whole patched bench at gate level. That
        netlist is the one in the 1.1 hand-off set.
      - ``make eco-ihp-timing`` and ``make eco-ihp-sim``
-     - open
+     - passes (release run of commit 852f561)
    * - ECO-4
      - With the change kept only in a patch, the interface specification
        still calls ALERTS read-only with ``pslverr`` on a write, so a
@@ -263,7 +265,7 @@ rules, and the balance of the scan chains with the new flops.
        row of Requests that meet as from release 1.1.
      - the patched bench, whose ``alerts`` case follows the interface
        specification
-     - open
+     - passes (release run of commit 852f561)
    * - ECO-5
      - With RAISED set one cycle after the alert bit, a read between the two
        edges returns the alert set but not marked raised.
@@ -274,5 +276,5 @@ rules, and the balance of the scan chains with the new flops.
        after a raise, and a check of every ALERTS read against the model);
        ``make eco-bench-fault`` shows a copy with RAISED one cycle late
        failing it
-     - open
+     - passes (release run of commit 852f561)
 

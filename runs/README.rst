@@ -172,6 +172,25 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 46.9%
+   * - `release 1.1 ECO <eco_1_1.rst>`_, trial on the built 1.0 layout
+     - 6d9ebb2
+     - ECO configuration: SIGNOFF FAIL on goals (nets rerouted) and record
+       (no row yet); every ECO own check
+     - +0.536
+     - 0
+     - +0.147
+     - 0
+     - 0 (sign-off)
+     - 58,125, 46.9%
+   * - `release run <signoff.rst>`_, clean build, releases 1.0 and 1.1
+     - 852f561
+     - 1.0 SIGNOFF PASS; 1.1 SIGNOFF OPEN (goals: nets rerouted); every own check of both
+     - +0.765 (1.0), +0.536 (1.1)
+     - 0
+     - +0.150 (1.0), +0.147 (1.1)
+     - 0
+     - 0 (sign-off)
+     - 57,868 and 58,125, 46.9%
    * - `IHP reference <ihp_reference.rst>`_
      - 8d08d0f
      - synthesis, gate-level bench

@@ -256,8 +256,8 @@ Release 1.1
 Release 1.1 hands over its own IHP reference (review finding ECO-3): the
 patched copy of the RTL with the IHP wrappers, synthesized at the slow
 corner, placed with estimated wires and run through the whole patched bench
-at gate level (``make eco-ihp-timing eco-ihp-sim``). The figures are from
-the trial on commit 6d9ebb2; the release run repeats both targets.
+at gate level (``make eco-ihp-timing eco-ihp-sim``). The release run of
+commit 852f561 gave the figures below, the same as a trial on 6d9ebb2.
 
 .. list-table::
    :header-rows: 1

@@ -15,3 +15,19 @@ crocoite_pws,setup_slack_ns,0.764686
 crocoite_pws,synth_cells,51121
 crocoite_pws,timed_endpoints,52615
 crocoite_pws,wire_length_um,2.99878e+06
+crocoite_pws_eco,bench_cycles,65583
+crocoite_pws_eco,bench_pulse_cycles,256
+crocoite_pws_eco,bench_refl_latency,2
+crocoite_pws_eco,cell_area_um2,691337
+crocoite_pws_eco,core_area_um2,5.04467e+06
+crocoite_pws_eco,die_area_um2,5.1421e+06
+crocoite_pws_eco,excepted_endpoints,182
+crocoite_pws_eco,exceptions,12
+crocoite_pws_eco,hold_slack_ns,0.147071
+crocoite_pws_eco,max_delays_ns,12.5
+crocoite_pws_eco,period_ns,12.5
+crocoite_pws_eco,power_mw,143.398
+crocoite_pws_eco,setup_slack_ns,0.536443
+crocoite_pws_eco,synth_cells,51492
+crocoite_pws_eco,timed_endpoints,52655
+crocoite_pws_eco,wire_length_um,3.04246e+06

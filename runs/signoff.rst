@@ -1,6 +1,25 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0 and 1.1, commit 852f561
+------------------------------------
+
+From release 1.1 on, ``make signoff`` signs off both releases in turn. The
+release run of commit 852f561 (``make signoff SIGNOFF_FLAGS=--record`` on an
+empty ``build/``, in a fresh clone) rebuilt the 1.0 layout, ran the ECO of
+release 1.1 on it and built both hand-off sets, then ran each configuration
+with its own checks beside and after it, 72 minutes in all, and make
+returned 0. Release 1.0 gave SIGNOFF PASS again, with the figures of the
+1.0 release run below unchanged in runs/signoff.csv. Release 1.1 gave
+SIGNOFF OPEN: 29 checks pass and the goals check has one open item, the
+ECO's target of at most 520 rerouted nets (824, signoff/pending). Every own
+check of both releases passed. The 1.1 sign-off lines, its figures and the
+ECO's record are in runs/eco_1_1.rst, and its figures were recorded under
+``crocoite_pws_eco`` in runs/signoff.csv.
+
+Release 1.0, commit 69283c4
+---------------------------
+
 The release run is ``make signoff SIGNOFF_FLAGS=--record`` on an empty
 ``build/`` of commit 69283c4, in a fresh clone. It synthesized the frozen
 RTL, ran the layout from floorplan to GDS, with the hold repair on the

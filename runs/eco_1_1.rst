@@ -1,0 +1,260 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 adds the sticky RAISED field of ALERTS as an ECO on the routed
+1.0 database (``build/layout/6_final.odb``). The patches of eco/ are applied
+to a copy of the 1.0 sources, the copy is synthesized, and the ECO stages
+(``make eco-layout``, flow/eco.mk) copy the fan-in cones of the changed
+registers from that netlist into the 1.0 layout. The figures below are from
+the release run of commit 852f561 (``make signoff
+SIGNOFF_FLAGS=--record`` on an empty build, runs/signoff.rst), unless a line
+says otherwise.
+
+.. image:: eco_852f561.png
+   :width: 560
+   :alt: the new cells and their wires over the 1.0 outline, from the west
+         edge's sample inputs to the register file in the channel
+
+Estimate and targets
+--------------------
+
+Before the first ECO run, the two netlists alone gave the estimate behind
+the targets of the ECO's configuration. Seventeen registers change:
+``u_registers.raised[7:0]`` are new, ``u_registers.control_q[15:8]`` take
+RAISED under ALERTS, and ``u_registers.error_q`` no longer flags an ALERTS
+write. Their cones hold 244 cells. About 26 1.0 gates lose every load and
+are swept, and about 430 nets (244 inside the cones, 137 at their edges and
+about 40 of swept gates) are routed again. The targets took a fifth more for
+timing repair: at most 300 cells added, 50 removed, 0 moved and 520 nets
+rerouted.
+
+.. list-table:: Cells and nets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ECO
+   * - cells added
+     - at most 300
+     - 285: 8 RAISED flops (``sdfrtp``), 224 cone cells, 52 buffers and
+       sizes of the timing repair of the new logic, 1 hold delay cell
+   * - cells removed
+     - at most 50
+     - 28, the old ALERTS read-value and error cone gates and one repair
+       buffer that lost every load
+   * - cells resized
+     - none planned
+     - 0
+   * - unchanged cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 520
+     - 824 (missed, see below)
+
+The sign-off's ``frozen`` check passes with the 28 swept cells and the
+eight new flops as its only exceptions, and ``make eco-except-list`` holds
+that list to the ECO's own cell list (it fails a list with one more swept
+cell).
+
+Rerouted nets
+-------------
+
+The ECO destroys the wires of 418 nets (284 new, 134 whose pins changed) and
+routes them again. The router then also moves sound nets whose wires pass
+over the sites of the new cells. Three routings were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing
+     - Sound nets moved
+     - Nets rerouted
+   * - the router free
+     - about 500
+     - not recorded
+   * - wires held beyond 0.5 um of a touched cell
+     - 357
+     - 799 (ECO's own count), 824 (sign-off)
+   * - wires held beyond 0 um of a touched cell
+     - 369
+     - 811 (ECO's own count)
+
+The held routing of 0.5 um is kept. The target stays missed and stands in
+signoff/pending: the estimate counted only the nets that the ECO
+reroutes, not the ones that the new cells push aside. Placing the new cells
+only on sites that no wire crosses would be the next attempt.
+
+Clock leaves
+------------
+
+The new flops take inputs from the sample ports through the tracker in
+the same cycle, so they are port registers and must be clocked near the
+mean arrival. The leaves right by the tracker arrive 0.4 to 0.7 ns early,
+and a first layout on them failed the sign-off's port skew at 0.645 ns. The
+flops are spread over five register-file leaves that arrive within 0.3 ns
+of the mean, by their spare load at tt, at most two on a leaf. No leaf buffer
+was needed. Worst clock-pin slew of the touched leaves (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Sinks
+     - 1.0 ss / tt / ff
+     - Placed ss / tt / ff
+     - Routed ss / tt / ff
+   * - ``clkbuf_leaf_647_clk``
+     - 6 to 8
+     - 0.117 / 0.070 / 0.051
+     - 0.135 / 0.087 / 0.066
+     - 0.144 / 0.089 / 0.065
+   * - ``clkbuf_leaf_650_clk``
+     - 3 to 4
+     - 0.119 / 0.069 / 0.049
+     - 0.129 / 0.080 / 0.060
+     - 0.132 / 0.077 / 0.054
+   * - ``clkbuf_leaf_652_clk``
+     - 3 to 5
+     - 0.111 / 0.065 / 0.046
+     - 0.152 / 0.097 / 0.073
+     - 0.159 / 0.095 / 0.068
+   * - ``clkbuf_leaf_654_clk``
+     - 10 to 12
+     - 0.132 / 0.082 / 0.059
+     - 0.154 / 0.101 / 0.077
+     - 0.186 / 0.114 / 0.082
+   * - ``clkbuf_leaf_660_clk``
+     - 18 to 19
+     - 0.170 / 0.108 / 0.080
+     - 0.168 / 0.111 / 0.086
+     - 0.182 / 0.115 / 0.086
+
+The limit is 0.15 ns at tt, and the worst touched leaf reaches 0.115 ns.
+The sign-off's ``clocks`` check passes at every corner (worst clock slew
+121.7 ps at tt, port skew 0.228 ns at ss).
+
+Scan
+----
+
+The eight flops join chain 4, which passes the register file, between
+``u_registers.param_q[8]`` and ``param_q[6]``, in nearest-neighbour order
+and without a lockup latch (one clock). Chain 4 goes from 1,527 to 1,535
+flops, the design from 12,224 to 12,232, and the spread of chain lengths
+from 0.39% to 0.65%. The scan shift simulation of the ECO's routed netlist
+passes on all eight chains.
+
+Timing before and after
+-----------------------
+
+Worst slack per mode and corner from the sign-off, extracted, 5% OCV (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup 1.0
+     - Setup 1.1
+     - Hold 1.0
+     - Hold 1.1
+   * - func, ss
+     - +0.765
+     - +0.536
+     - +0.507
+     - +0.532
+   * - func, tt
+     - +4.160
+     - +3.707
+     - +0.256
+     - +0.253
+   * - func, ff
+     - +5.018
+     - +4.999
+     - +0.150
+     - +0.147
+   * - shift, ss
+     - +21.456
+     - +21.452
+     - +0.507
+     - +0.532
+   * - shift, tt
+     - +22.935
+     - +22.933
+     - +0.256
+     - +0.253
+   * - shift, ff
+     - +23.515
+     - +23.514
+     - +0.150
+     - +0.147
+
+The worst setup path of 1.1 is new: ``smp_tag[2]`` through the tracker's
+raise strobe to ``u_registers.raised[6]``, +0.536 ns at ss, against the
+sample inputs' 5 ns budget. Placed and unrepaired, the new cones missed
+setup by 9.373 ns at ss, because their inputs come from nets far from the
+register file and had no buffers. The repair, which sizes and buffers only
+new cells and nets (52 cells), brought the placed layout to +0.786 ns in the
+layout tool's timer. The hold stage
+gave ``u_dwell_end.n2_r0[14]``, on a touched leaf, one delay cell (from
++0.138 ns). The worst hold at ff, +0.147 ns from
+``u_clutter_predictor.data_q[13][9]`` to ``data_q[14][9]``, is a 1.0 path
+that the ECO did not touch, 3 ps under the flow's 0.15 ns repair margin and
+above the sign-off's limit of 0.
+
+Sign-off of the ECO configuration
+---------------------------------
+
+The release run signed off release 1.0 first (SIGNOFF PASS, as before) and
+then ran the ECO's configuration with every own check of 1.1 beside it and
+after it, 72 minutes in all. Every own check passed: scan shift on the
+ECO's netlist, the four-state run, equivalence of the ECO's routed netlist
+with the patched RTL, the IHP reference of 1.1, the floorplan, density and
+clock insertion checks, the bench fault with RAISED one cycle late, the
+exception list, and the hand-off timing of the 1.1 views. The command's
+verdict is SIGNOFF OPEN, with only the target on rerouted nets open. ::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 50 s
+    PASS  crossings    7 of 7 items passed, 135 s
+    PASS  grid         7 of 7 items passed, 180 s
+    PASS  parasitics   3 of 3 items passed, 185 s
+    PASS  electrical   19 of 19 items passed, 188 s
+    PASS  corners      12 of 12 items passed, 194 s
+    PASS  slack        42 of 42 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 213 s
+    PASS  equiv        6 of 6 items passed, 218 s
+    PASS  antenna      1 of 1 items passed, 221 s
+    PASS  macros       11 of 11 items passed, 230 s
+    PASS  placement    4 of 4 items passed, 231 s
+    PASS  coverage     5 of 5 items passed, 255 s
+    PASS  gatesim      24 of 24 items passed, 321 s
+    PASS  frozen       7 of 7 items passed, 325 s
+    PASS  exceptions   3 of 3 items passed, 335 s
+    PASS  constrained  19 of 19 items passed, 336 s
+    PASS  clocks       16 of 16 items passed, 336 s
+    PASS  sdc          21 of 21 items passed, 341 s
+    PASS  power        4 of 4 items passed, 412 s
+    PASS  routing      6 of 6 items passed, 480 s
+    PASS  ir           2 of 2 items passed, 536 s
+    PASS  lvs          11 of 11 items passed, 924 s
+    PASS  rtl          7 of 7 items passed, 1028 s
+    PASS  drc          3 of 3 items passed, 1533 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail nets_rerouted: 824 (at most 520) [open: ...]
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN crocoite_pws_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Not run or not met
+------------------
+
+* The target on rerouted nets (see above) is pending.
+* The ECO's hold repair looks only at touched endpoints, so the 1.0 path at
+  +0.147 ns stays below the flow's repair margin.
+* The picture is drawn by OpenROAD from the final DEF, with the new cells
+  and their wires alone over the outline and macros.
