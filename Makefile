@@ -138,8 +138,8 @@ $(REPORT_DIR)/placed.txt: $(STAMP_DIR)/placed.sha
 
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 $(REPORT_DIR)/placed.png: $(LAYOUT_DIR)/3_4_detail_place.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_DIR)/3_4_detail_place.def IMAGE_FILE=$@ \
-	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image.log 2>&1
+	IMAGE_DEF=$(LAYOUT_DIR)/3_4_detail_place.def IMAGE_FILE=$@ \
+	    $(IMAGE_RUN) flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 image: $(REPORT_DIR)/placed.png
 
 # CI: synthesis through global placement and stitching, with the flow checks

@@ -9,9 +9,9 @@ PROOF_DIR = $(BUILD)/proofs
 # The proof script reads rtl/ in the folder it runs in, so the proof of a
 # patched copy runs in the copy's folder.
 ifeq ($(RTL_DIR),rtl)
-lag_proof = env LAG_WORK=$(PROOF_DIR)/lag yosys -c scripts/notch_lag_proof.tcl
+lag_proof = env LAG_WORK=$(PROOF_DIR)/lag $(YOSYS_RUN) scripts/notch_lag_proof.tcl
 else
-lag_proof = env --chdir=$(dir $(RTL_DIR)) LAG_WORK=$(abspath $(PROOF_DIR)/lag) yosys -c $(CURDIR)/scripts/notch_lag_proof.tcl
+lag_proof = env --chdir=$(dir $(RTL_DIR)) LAG_WORK=$(abspath $(PROOF_DIR)/lag) $(YOSYS_RUN) $(CURDIR)/scripts/notch_lag_proof.tcl
 endif
 
 lag-proof:

@@ -155,8 +155,8 @@ $(ECO_REPORT_DIR)/eco_clock.txt: $(ECO_CLOCK_FILES) scripts/eco_clock_table.py
 
 # Picture with the new cells marked
 $(ECO_REPORT_DIR)/eco.png: $(ECO_LAYOUT_DIR)/eco_final.def flow/eco_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
-	    IMAGE_CELLS=$(ECO_REPORT_DIR)/eco_cells.txt openroad -no_init -no_splash -exit flow/eco_image.tcl \
+	IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    IMAGE_CELLS=$(ECO_REPORT_DIR)/eco_cells.txt $(IMAGE_RUN) flow/eco_image.tcl \
 	    > $(ECO_LOG_DIR)/eco_image.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/eco_image.log; exit 1; }
 
 # Timing of the touched endpoints on the final layout

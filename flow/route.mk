@@ -96,7 +96,6 @@ tt_CORNER_NAME = tt_025C_1v80
 ff_CORNER_NAME = ff_n40C_1v95
 KIT_SRAM_LIBS = $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
 SDC_HELPER = /opt/signoff/sdc.tcl
-HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Parasitics
 # The router's own extraction gave about 20% more capacitance a net than
@@ -177,7 +176,7 @@ SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
 HANDOFF_TOLERANCE = 0.010
 
 handoff_timing_run = CHECK_LIBERTY="$($(2)_VIEW_LIB) $(KIT_SRAM_LIBS)" CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
-    CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef CHECK_SDC=$(3) sta -no_init -no_splash -exit scripts/handoff_timing.tcl
+    CHECK_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef CHECK_SDC=$(3) $(STA_RUN) scripts/handoff_timing.tcl
 handoff_timing_compare = python3 scripts/handoff_timing.py --signoff $(SIGNOFF_TIMING) --tolerance $(HANDOFF_TOLERANCE)
 
 define handoff_check
@@ -220,8 +219,8 @@ layout: final gds $(REPORT_DIR)/final.png
 
 # Picture of the routed layout, drawn by OpenROAD from the DEF
 $(REPORT_DIR)/final.png: $(LAYOUT_DIR)/$(FINAL_STAGE).def
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ \
-	    openroad -no_init -no_splash -exit flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
+	IMAGE_DEF=$< IMAGE_FILE=$@ \
+	    $(IMAGE_RUN) flow/image.tcl > $(LOG_DIR)/image_final.log 2>&1
 
 # IHP reference: its netlist, and the constraints it is timed with, before
 # a clock tree, so that port delays count from the clock edge. Its settings
