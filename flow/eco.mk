@@ -170,9 +170,16 @@ $(ECO_REPORT_DIR)/eco_timing_final.txt: $(ECO_LAYOUT_DIR)/eco_final.odb flow/eco
 $(ECO_REPORT_DIR)/eco_figures.txt: $(ECO_START).def $(ECO_LAYOUT_DIR)/eco_final.def scripts/eco_figures.py
 	python3 scripts/eco_figures.py --start $(ECO_START).def --final $(ECO_LAYOUT_DIR)/eco_final.def --output $@
 
+# Sound nets that the router moved, classed by what their frozen wires met
+$(ECO_REPORT_DIR)/eco_moved_nets.txt: $(ECO_START).def $(ECO_STAGES:%=$(ECO_LAYOUT_DIR)/%.odb) scripts/eco_moved_nets.py
+	python3 scripts/eco_moved_nets.py --start $(ECO_START).def --patch $(ECO_LAYOUT_DIR)/eco_1_patch.def \
+	    --route $(ECO_LAYOUT_DIR)/eco_2_route.def --hold $(ECO_LAYOUT_DIR)/eco_3_hold.def \
+	    --final $(ECO_LAYOUT_DIR)/eco_final.def --nets $(ECO_REPORT_DIR)/eco_nets.txt \
+	    --lef $(CELL_LEF) $(SRAM_LEFS) --window $(ECO_ROUTE_WINDOW) --output $@
+
 eco-route: $(ECO_LAYOUT_DIR)/eco_2_route.odb
 eco-clock: $(ECO_REPORT_DIR)/eco_clock.txt
 eco-layout: $(ECO_LAYOUT_DIR)/eco_final.odb $(ECO_GDS) $(ECO_REPORT_DIR)/eco_clock.txt $(ECO_REPORT_DIR)/eco.png \
-    $(ECO_REPORT_DIR)/eco_timing_final.txt $(ECO_REPORT_DIR)/eco_figures.txt
+    $(ECO_REPORT_DIR)/eco_timing_final.txt $(ECO_REPORT_DIR)/eco_figures.txt $(ECO_REPORT_DIR)/eco_moved_nets.txt
 
 STAMP_DIR = $(BUILD)/stamps

@@ -85,6 +85,49 @@ signoff/pending: the estimate counted only the nets that the ECO
 reroutes, not the ones that the new cells push aside. Placing the new cells
 only on sites that no wire crosses would be the next attempt.
 
+Moved nets by cause
+~~~~~~~~~~~~~~~~~~~
+
+Before the fourth attempt, the 357 sound nets that moved in the kept
+layout (release run of 852f561) were classed from the frozen and stage
+DEFs by ``make build/eco/reports/eco_moved_nets.txt``
+(scripts/eco_moved_nets.py). A sound net keeps its pins and was not
+unrouted by the change script. Each is put in the first class that its
+frozen wire shapes fall in: a shape within one spacing of a new cell's box
+on li1, met1 or a via between them (the cell's pins need that metal for
+their access), a shape within the 0.5 um window of a 1.0 cell on a
+re-pinned net, a shape within one spacing of a new or rerouted wire on the
+same layer, or none of these. Shapes are estimated from the DEF (segments
+at the layer's width, vias as square pads), which is close enough to class
+but is no DRC.
+
+.. list-table:: Sound nets moved in the release run of 852f561
+   :header-rows: 1
+
+   * - Class
+     - Nets
+   * - new cell's site, met1
+     - 222
+   * - new cell's site, li1
+     - 3
+   * - new cell's site, a via
+     - 0
+   * - access of a re-pinned 1.0 pin
+     - 51
+   * - a new wire's track
+     - 65
+   * - other
+     - 16
+
+All 357 moved in the routing stage, none in the hold stage. The routing
+stage had freed 327 of them through the window of a new cell and 30 through
+the window of a 1.0 cell on a re-pinned net. That window was drawn around
+646 1.0 cells on the ECO's nets and, by a slip in the stage, also around 89
+cells on 1.0 nets that never had wires (single-pin nets such as the SRAMs'
+unread outputs), although none of the moved nets was freed by those alone.
+The largest class, met1 over the new cells' pins, is what the new cells'
+sites cost; the fix goes there first.
+
 Clock leaves
 ------------
 
