@@ -16,11 +16,20 @@ ECO_REGISTERS = u_registers.raised[7:0] u_registers.control_q[15:8] u_registers.
 # Names of new cells and nets
 ECO_PREFIX = eco_
 
+# Placement
+# A new cell goes on a site that no sound li1 or met1 wire crosses within
+# one spacing, at most ECO_SITE_CAP (um) from its first spot. Wires over the
+# new cells' pins were two thirds of the sound nets that the router moved.
+ECO_SITE_CAP = 40
+
 # Detailed route
-# Wires farther than ECO_ROUTE_WINDOW (um) from the cells of the rerouted
-# nets are held, so that the router moves no wire away from the change.
-# Without it the router moved about 500 sound nets, and about 360 with it.
-ECO_ROUTE_WINDOW = 0.5
+# Wires farther than ECO_ROUTE_WINDOW (um) from the new cells and the frozen
+# pins whose nets changed are held, so that the router moves no wire away
+# from the change. Without it the router moved about 500 sound nets, and
+# about 360 with a window around every cell of a rerouted net. A frozen net
+# that only gains pins keeps its wires (ECO_KEEP_WIRES = 1).
+ECO_ROUTE_WINDOW = 0
+ECO_KEEP_WIRES ?= 1
 
 # Clock
 # The raise strobe comes from the sample inputs through the tracker within
@@ -92,19 +101,24 @@ eco_final_script = flow/final.tcl
 
 eco_1_patch_input = $(ECO_START).odb
 eco_1_patch_extra = $(ECO_CONES) $(ECO_LEAVES_FROZEN) $(ECO_LEAVES_ARRIVAL) $(REPORT_DIR)/scan_chains.txt
-eco_1_patch_env = ECO_PATCH=$(ECO_CONES) ECO_LEAVES=$(ECO_LEAVES_FROZEN) ECO_LEAVES_ARRIVAL=$(ECO_LEAVES_ARRIVAL) \
+eco_1_patch_env = ECO_PATCH=$(ECO_CONES) ECO_SITE_CAP=$(ECO_SITE_CAP) ECO_KEEP_WIRES=$(ECO_KEEP_WIRES) ECO_LEAVES=$(ECO_LEAVES_FROZEN) ECO_LEAVES_ARRIVAL=$(ECO_LEAVES_ARRIVAL) \
     ECO_LEAF_SKEW=$(ECO_LEAF_SKEW) ECO_CHAINS_IN=$(REPORT_DIR)/scan_chains.txt \
     ECO_PREFIX=$(ECO_PREFIX) ECO_REGISTER_ANCHOR='$(ECO_REGISTER_ANCHOR)' ECO_LEAF_RADIUS=$(ECO_LEAF_RADIUS) \
     ECO_LEAF_SHARE=$(ECO_LEAF_SHARE) ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
     ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR)
+eco_1_patch_settings = $(ECO_SITE_CAP) $(ECO_KEEP_WIRES)
 eco_2_route_input = $(ECO_LAYOUT_DIR)/eco_1_patch.odb
+eco_2_route_extra = $(ECO_REPORT_DIR)/eco_pins.txt $(ECO_REPORT_DIR)/eco_kept_nets.txt
 eco_2_route_env = ECO_PREFIX=$(ECO_PREFIX) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW)
 eco_2_route_settings = $(ECO_ROUTE_WINDOW)
 # Touched endpoints are the new and changed registers' inputs, the scan link
 # and the flops of the leaves that took new registers.
 eco_3_hold_input = $(ECO_LAYOUT_DIR)/eco_2_route.odb
-eco_3_hold_extra = $(ECO_REPORT_DIR)/eco_endpoints.txt
+# Of the other endpoints below the margin, those that 1.0 had above it and
+# whose nets the router changed get a delay cell too.
+eco_3_hold_extra = $(ECO_REPORT_DIR)/eco_endpoints.txt $(ECO_REPORT_DIR)/hold_frozen.txt $(ECO_REPORT_DIR)/eco_changed_nets.txt flow/hold_endpoints.tcl
 eco_3_hold_env = ECO_PREFIX=$(ECO_PREFIX) ECO_ENDPOINTS=$(ECO_REPORT_DIR)/eco_endpoints.txt \
+    ECO_HOLD_FROZEN=$(ECO_REPORT_DIR)/hold_frozen.txt ECO_CHANGED_NETS=$(ECO_REPORT_DIR)/eco_changed_nets.txt \
     ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR)
 eco_4_fill_input = $(ECO_LAYOUT_DIR)/eco_3_hold.odb
 eco_final_input = $(ECO_LAYOUT_DIR)/eco_4_fill.odb
@@ -117,6 +131,21 @@ $(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_STAMP_DIR)/$(1).sha
 	    | tee $(ECO_LOG_DIR)/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(stage))))
+
+# Endpoints of the frozen layout below the hold margin, at the fast scenes
+$(eval $(call stamp,hold_frozen,$(ECO_START).odb $(ECO_START).slow.spef $(ECO_START).fast.spef flow/hold_endpoints.tcl $(ROUTE_COMMON),$(ECO_LAYOUT_SETTINGS)))
+$(ECO_REPORT_DIR)/hold_frozen.txt: $(ECO_STAMP_DIR)/hold_frozen.sha
+	@mkdir -p $(@D) $(ECO_LOG_DIR)
+	$(eco_env) STAGE=hold_frozen STAGE_INPUT=$(ECO_START).odb HOLD_SPEF_BASE=$(ECO_START) HOLD_OUT=$@ \
+	    HOLD_TITLE="release 1.0" $(LAYOUT_RUN) flow/hold_endpoints.tcl > $(ECO_LOG_DIR)/hold_frozen.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/hold_frozen.log; exit 1; }
+
+# Nets whose wires the routing stage changed
+$(ECO_REPORT_DIR)/eco_changed_nets.txt: $(ECO_LAYOUT_DIR)/eco_2_route.odb scripts/eco_moved_nets.py
+	python3 scripts/eco_moved_nets.py --changed --start $(ECO_START).def --route $(ECO_LAYOUT_DIR)/eco_2_route.def --output $@
+
+# Lists that the patch stage writes beside its database
+$(ECO_REPORT_DIR)/eco_pins.txt $(ECO_REPORT_DIR)/eco_kept_nets.txt $(ECO_REPORT_DIR)/eco_endpoints.txt: $(ECO_LAYOUT_DIR)/eco_1_patch.odb ;
 
 $(ECO_LAYOUT_DIR)/eco_final.def $(ECO_LAYOUT_DIR)/eco_final.v $(ECO_LAYOUT_DIR)/eco_final.pg.v: $(ECO_LAYOUT_DIR)/eco_final.odb ;
 $(ECO_LAYOUT_DIR)/eco_final.%.spef: $(ECO_LAYOUT_DIR)/eco_final.odb ;

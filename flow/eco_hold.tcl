@@ -41,9 +41,58 @@ foreach net [[block] getNets] {
     dict set pins [$net getName] [llength [$net getITerms]]
 }
 
-# One delay cell ahead of each touched pin below the margin, where setup
-# leaves room for it
+# Endpoints below the margin
+# The 1.0 layout stands at the margin on many endpoints, so only those that
+# the ECO took below it count, and of those only the ones on nets whose
+# wires the ECO changed get a delay cell, beside the touched pins. The rest
+# stay listed with their slack.
+source [file join [file dirname [info script]] hold_endpoints.tcl]
 set margin [env_setting HOLD_MARGIN]
+set frozen_below [dict create]
+set listing [open [env_setting ECO_HOLD_FROZEN]]
+foreach line [split [read $listing] \n] {
+    if {[regexp {^endpoint (\S+) hold (\S+)} $line -> pin slack]} {
+        dict set frozen_below $pin $slack
+    }
+}
+close $listing
+set changed_nets [dict create]
+set listing [open [env_setting ECO_CHANGED_NETS]]
+foreach line [split [read $listing] \n] {
+    if {[regexp {^net (\S+)$} $line -> net]} {
+        dict set changed_nets [string map {\\ {}} $net] 1
+    }
+}
+close $listing
+set below [hold_endpoints $margin]
+set taken {}
+set out [open [file join $report_dir eco_hold_endpoints.txt] w]
+puts $out "# register inputs below the hold margin of $margin ns on the routed change, worst of the fast scenes"
+foreach item $below {
+    lassign $item pin slack net
+    if {[dict exists $frozen_below $pin]} {
+        puts $out [format "endpoint %s hold %.4f 1.0 %.4f below in 1.0 as well" $pin $slack [dict get $frozen_below $pin]]
+        continue
+    }
+    set moved [dict exists $changed_nets [string map {\\ {}} $net]]
+    puts $out [format "endpoint %s hold %.4f taken below by the ECO, net %s %s" $pin $slack $net \
+        [expr {$moved ? "rerouted, delay cell" : "not rerouted, listed"}]]
+    if {$moved} {
+        lappend taken $pin
+    }
+}
+puts $out [format "# %d below the margin, %d of them below in 1.0 (%d there), %d taken below on rerouted nets" \
+    [llength $below] [llength [lmap item $below { expr {[dict exists $frozen_below [lindex $item 0]] ? 1 : [continue]} }]] \
+    [dict size $frozen_below] [llength $taken]]
+close $out
+foreach pin $taken {
+    if {$pin ni $names} {
+        lappend names $pin
+    }
+}
+
+# One delay cell ahead of each such pin below the margin, where setup
+# leaves room for it
 set added {}
 global_route -start_incremental
 foreach name $names {

@@ -19,6 +19,15 @@ set pins [dict create]
 foreach net [[block] getNets] {
     dict set pins [$net getName] [llength [$net getITerms]]
 }
+set links [dict create]
+foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            dict set links "[$inst getName]/[[$iterm getMTerm] getName]" [$net getName]
+        }
+    }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -455,9 +464,259 @@ foreach register $added_registers {
 }
 global_connect
 
+# Clear sites
+# The router moves a sound wire that passes over a new cell's pins to reach
+# them, so a new cell goes only where no sound wire on li1 or met1, or a via
+# between them, comes within one spacing of its box, within ECO_SITE_CAP of
+# its first spot. A cell with no clear site there takes the nearest free one
+# and is listed.
+set site_cap [dbu [env_setting ECO_SITE_CAP]]
+set first_spots [dict create]
+set site_notes [dict create]
+set row_sites [dict create]
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend row_sites [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+}
+set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
+set spacing_li1 [dbu 0.17]
+set spacing_met1 [dbu 0.14]
+
+proc sound_net {net} {
+    set name [$net getName]
+    return [expr {[dict exists $::pins $name] && [dict get $::pins $name] == [llength [$net getITerms]]}]
+}
+
+proc add_interval {table y x0 x1} {
+    upvar $table intervals
+    dict lappend intervals $y [list $x0 $x1]
+}
+
+# Rows whose span in y meets the box; rows stand on one pitch
+set row_base [tcl::mathfunc::min {*}[dict keys $row_sites]]
+proc rows_of {y0 y1} {
+    set first [expr {int(floor(double($y0 - $::row_base) / $::row_height))}]
+    set last [expr {int(ceil(double($y1 - $::row_base) / $::row_height)) - 1}]
+    set rows {}
+    for {set k [expr {max($first, 0)}]} {$k <= $last} {incr k} {
+        set y [expr {$::row_base + $k * $::row_height}]
+        if {[dict exists $::row_sites $y]} {
+            lappend rows $y
+        }
+    }
+    return $rows
+}
+
+proc blocked_sites {region} {
+    lassign $region rx0 ry0 rx1 ry1
+    set blocked [dict create]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [[block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || ![sound_net $net]} {
+            continue
+        }
+        set box [$wire getBBox]
+        if {[$box xMax] < $rx0 || [$box xMin] > $rx1 || [$box yMax] < $ry0 || [$box yMin] > $ry1} {
+            continue
+        }
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ![regexp {^(L1M1|M1M2)} [$via getName]]} {
+                    continue
+                }
+                set grow [expr {[string match L1M1* [$via getName]] ? $::spacing_li1 : $::spacing_met1}]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+                if {$layer eq "li1"} {
+                    set grow $::spacing_li1
+                } elseif {$layer eq "met1"} {
+                    set grow $::spacing_met1
+                } else {
+                    continue
+                }
+            }
+            set box [$shape getBox]
+            set x0 [expr {[$box xMin] - $grow}]
+            set x1 [expr {[$box xMax] + $grow}]
+            foreach y [rows_of [expr {[$box yMin] - $grow}] [expr {[$box yMax] + $grow}]] {
+                add_interval blocked $y $x0 $x1
+            }
+        }
+    }
+    return $blocked
+}
+
+proc occupied_sites {skip} {
+    set occupied [dict create]
+    set pad [expr {[env_setting TIE_PADDING] * [lindex [lindex [dict values $::row_sites] 0] 0 3]}]
+    set padded [env_setting PADDED_CELLS]
+    foreach inst [[block] getInsts] {
+        if {[dict exists $skip $inst] || [$inst getPlacementStatus] eq "UNPLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set grow [expr {[[$inst getMaster] getName] in $padded ? $pad : 0}]
+        foreach y [rows_of [$box yMin] [$box yMax]] {
+            add_interval occupied $y [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]
+        }
+    }
+    return $occupied
+}
+
+# Free gaps of one row between x0 and x1, from the intervals of the tables
+proc row_gaps {y x0 x1 tables} {
+    set taken {}
+    foreach table $tables {
+        if {[dict exists $table $y]} {
+            foreach span [dict get $table $y] {
+                if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+                    lappend taken $span
+                }
+            }
+        }
+    }
+    set gaps {}
+    foreach row [dict get $::row_sites $y] {
+        lassign $row row_x0 row_x1 orient site
+        set start [expr {max($row_x0, $x0)}]
+        set end [expr {min($row_x1, $x1)}]
+        if {$start >= $end} {
+            continue
+        }
+        set cursor $start
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span s0 s1
+            if {$s1 <= $cursor} {
+                continue
+            }
+            if {$s0 > $cursor} {
+                lappend gaps [list $cursor [expr {min($s0, $end)}] $row_x0 $orient $site]
+            }
+            set cursor [expr {max($cursor, $s1)}]
+            if {$cursor >= $end} {
+                break
+            }
+        }
+        if {$cursor < $end} {
+            lappend gaps [list $cursor $end $row_x0 $orient $site]
+        }
+    }
+    return $gaps
+}
+
+# Nearest spot for a cell of the given width to (x, y) within the radius
+proc nearest_spot {x y width radius tables} {
+    set best ""
+    set best_distance [expr {$radius + 1}]
+    foreach row_y [rows_of [expr {$y - $radius}] [expr {$y + $radius + $::row_height}]] {
+        set dy [expr {abs($row_y - $y)}]
+        if {$dy > $radius} {
+            continue
+        }
+        foreach gap [row_gaps $row_y [expr {$x - $radius}] [expr {$x + $radius + $width}] $tables] {
+            lassign $gap g0 g1 row_x0 orient site
+            set low [expr {$row_x0 + (($g0 - $row_x0 + $site - 1) / $site) * $site}]
+            set high [expr {$row_x0 + (($g1 - $width - $row_x0) / $site) * $site}]
+            if {$high < $low} {
+                continue
+            }
+            set spot [expr {$row_x0 + round(double($x - $row_x0) / $site) * $site}]
+            set spot [expr {min(max($spot, $low), $high)}]
+            set gap_distance [expr {abs($spot - $x) + $dy}]
+            if {$gap_distance < $best_distance} {
+                set best [list $spot $row_y $orient]
+                set best_distance $gap_distance
+            }
+        }
+    }
+    return $best
+}
+
+proc clear_sites {} {
+    set new {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $::masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend new $inst
+            if {![dict exists $::first_spots $inst]} {
+                dict set ::first_spots $inst [$inst getLocation]
+            }
+        }
+    }
+    if {![llength $new]} {
+        return
+    }
+    set xs [lmap inst $new { lindex [dict get $::first_spots $inst] 0 }]
+    set ys [lmap inst $new { lindex [dict get $::first_spots $inst] 1 }]
+    set margin [expr {2 * $::site_cap + [dbu 20]}]
+    set region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set blocked [blocked_sites $region]
+    set skip [dict create]
+    foreach inst $new {
+        dict set skip $inst 1
+    }
+    set occupied [occupied_sites $skip]
+    set pad [expr {[env_setting TIE_PADDING] * [lindex [lindex [dict values $::row_sites] 0] 0 3]}]
+    set padded [env_setting PADDED_CELLS]
+
+    # New cells already on a clear site from an earlier round stay there
+    set moving {}
+    foreach inst $new {
+        set box [$inst getBBox]
+        set clear [expr {[dict exists $::site_notes $inst] && [lindex [dict get $::site_notes $inst] 0] eq "clear"}]
+        if {$clear} {
+            foreach y [rows_of [$box yMin] [$box yMax]] {
+                foreach gap [row_gaps $y [$box xMin] [$box xMax] [list $occupied $blocked]] {
+                    if {[lindex $gap 0] > [$box xMin] || [lindex $gap 1] < [$box xMax]} {
+                        set clear 0
+                    }
+                }
+                if {![llength [row_gaps $y [$box xMin] [$box xMax] [list $occupied $blocked]]]} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            foreach y [rows_of [$box yMin] [$box yMax]] {
+                add_interval occupied $y [$box xMin] [$box xMax]
+            }
+        } else {
+            lappend moving $inst
+        }
+    }
+    foreach inst $moving {
+        set master [$inst getMaster]
+        set grow [expr {[$master getName] in $padded ? $pad : 0}]
+        set width [expr {[$master getWidth] + 2 * $grow}]
+        lassign [dict get $::first_spots $inst] x y
+        set x [expr {$x - $grow}]
+        set spot [nearest_spot $x $y $width $::site_cap [list $occupied $blocked]]
+        set kind clear
+        if {$spot eq ""} {
+            set spot [nearest_spot $x $y $width [expr {10 * $::site_cap}] [list $occupied]]
+            set kind free
+        }
+        if {$spot eq ""} {
+            dict set ::site_notes $inst [list none 0]
+            continue
+        }
+        lassign $spot spot_x spot_y orient
+        $inst setLocation [expr {$spot_x + $grow}] $spot_y
+        $inst setOrient $orient
+        add_interval occupied $spot_y $spot_x [expr {$spot_x + $width}]
+        dict set ::site_notes $inst [list $kind [expr {abs($spot_x - $x) + abs($spot_y - $y)}]]
+    }
+}
+
 # Legalization
-# Every frozen cell is locked, so only new cells move.
+# Every frozen cell is locked, so only new cells move. Their sites are chosen
+# clear first; the legalizer then only settles padding.
 proc legalize {} {
+    clear_sites
     set kept {}
     foreach inst [[block] getInsts] {
         if {[dict exists $::masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -719,6 +978,22 @@ foreach net [[block] getNets] {
     }
 }
 
+# Sites of the new cells: clear, or only free, and how far from the first spot
+set out [open [file join $report_dir eco_sites.txt] w]
+puts $out "# cell master site displacement_um"
+set counts [dict create clear 0 free 0 none 0]
+foreach inst [[block] getInsts] {
+    if {![dict exists $site_notes $inst]} {
+        continue
+    }
+    set name [$inst getName]
+    lassign [dict get $site_notes $inst] kind distance
+    dict incr counts $kind
+    puts $out [format "cell %s %s %s %.2f" $name [[$inst getMaster] getName] $kind [microns $distance]]
+}
+close $out
+puts "eco_patch: new cells on clear sites [dict get $counts clear], on free sites only [dict get $counts free], unplaced [dict get $counts none]"
+
 # Touched endpoints, for the reports of the later stages
 set out [open [file join $report_dir eco_endpoints.txt] w]
 foreach name [touched_pins] {
@@ -751,8 +1026,54 @@ if {[llength $lost]} {
     error "eco_patch: [llength $lost] frozen cells went without being swept, such as [lrange $lost 0 3]"
 }
 
-# Nets whose pins changed lose their wires and are routed again
+# Frozen pins that changed nets: the new wires enter the layout there
+set changed_pins {}
+set frozen_pins [dict create]
+dict for {key name} $links {
+    dict lappend frozen_pins $name $key
+    lassign [split $key /] inst_name pin
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $name} {
+        lappend changed_pins $key
+    }
+}
+foreach inst [[block] getInsts] {
+    if {![dict exists $masters [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set key "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && ![dict exists $links $key]} {
+            lappend changed_pins $key
+        }
+    }
+}
+set out [open [file join $report_dir eco_pins.txt] w]
+puts $out "# frozen pins whose net changed"
+foreach key [lsort -unique $changed_pins] {
+    puts $out "pin $key"
+}
+close $out
+
+# Nets whose pins changed lose their wires and are routed again. A frozen
+# net that only gained pins keeps its wires where ECO_KEEP_WIRES is set, and
+# the router adds the branches to the new pins.
+proc only_gained {net} {
+    foreach key [dict get $::frozen_pins [$net getName]] {
+        lassign [split $key /] inst_name pin
+        set inst [[block] findInst $inst_name]
+        if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] ne $net} {
+            return 0
+        }
+    }
+    return 1
+}
 set reroute {}
+set kept_wires {}
 foreach net [[block] getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
@@ -761,7 +1082,12 @@ foreach net [[block] getNets] {
     if {![dict exists $pins $name]} {
         lappend reroute [list $name new]
     } elseif {[dict get $pins $name] != [llength [$net getITerms]]} {
-        lappend reroute [list $name "pins [dict get $pins $name] to [llength [$net getITerms]]"]
+        set reason "pins [dict get $pins $name] to [llength [$net getITerms]]"
+        if {[env_setting ECO_KEEP_WIRES] && [$net getWire] ne "NULL" && [dict exists $frozen_pins $name] && [only_gained $net]} {
+            lappend kept_wires [list $name $reason]
+            continue
+        }
+        lappend reroute [list $name $reason]
     } else {
         continue
     }
@@ -773,6 +1099,12 @@ foreach net [[block] getNets] {
 set out [open $nets_report w]
 puts $out "# net reason"
 foreach line $reroute {
+    puts $out "[lindex $line 0] [lindex $line 1]"
+}
+close $out
+set out [open [file join $report_dir eco_kept_nets.txt] w]
+puts $out "# net reason: frozen nets that only gained pins and keep their wires"
+foreach line $kept_wires {
     puts $out "[lindex $line 0] [lindex $line 1]"
 }
 close $out
@@ -803,7 +1135,7 @@ foreach change $changes {
 }
 set out [open [file join $report_dir eco_summary.txt] w]
 puts $out "cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized], frozen cells moved [llength $moved]"
-puts $out "nets rerouted [llength $reroute]"
+puts $out "nets rerouted [llength $reroute], nets that keep their wires and gain pins [llength $kept_wires]"
 close $out
 puts "eco_patch: [dict get $counts added] cells added, [dict get $counts removed] removed, [llength $reroute] nets to route again"
 

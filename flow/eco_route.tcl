@@ -42,30 +42,66 @@ foreach net [[block] getNets] {
 # Held wires
 # The router moves sound wires to make way for new ones. Wires away from
 # the change are held as fixed metal: a net stays free only where a shape of
-# its wire comes within ECO_ROUTE_WINDOW of a cell on a net that lost its
-# wires, so that pins there keep their ways in.
+# its wire comes within ECO_ROUTE_WINDOW of a new cell or of a frozen pin
+# whose net changed, so that the new wires can enter there. The frozen cells
+# of a re-pinned net keep their own ways in, so they open no window.
 set window [dbu [env_setting ECO_ROUTE_WINDOW]]
 set bin [dbu 50]
 set boxes [dict create]
-set open_nets 0
-foreach net [[block] getNets] {
-    if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    incr open_nets
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        set x0 [expr {[$box xMin] - $window}]
-        set y0 [expr {[$box yMin] - $window}]
-        set x1 [expr {[$box xMax] + $window}]
-        set y1 [expr {[$box yMax] + $window}]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
-            }
+proc open_window {box} {
+    set x0 [expr {[$box xMin] - $::window}]
+    set y0 [expr {[$box yMin] - $::window}]
+    set x1 [expr {[$box xMax] + $::window}]
+    set y1 [expr {[$box yMax] + $::window}]
+    for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+        for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+            dict lappend ::boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
         }
     }
 }
+proc listed {file pattern} {
+    set handle [open $file]
+    set names {}
+    foreach line [split [read $handle] \n] {
+        if {[regexp $pattern $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $handle
+    return $names
+}
+set new_cells 0
+foreach name [listed [file join $report_dir eco_cells.txt] {^added (\S+) }] {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL"} {
+        open_window [$inst getBBox]
+        incr new_cells
+    }
+}
+set changed_pins 0
+foreach key [listed [file join $report_dir eco_pins.txt] {^pin (\S+)$}] {
+    set cut [string last / $key]
+    set inst [[block] findInst [string range $key 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set iterm [$inst findITerm [string range $key [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL"} {
+        open_window [$iterm getBBox]
+        incr changed_pins
+    }
+}
+set kept [dict create]
+foreach name [listed [file join $report_dir eco_kept_nets.txt] {^(\S+) pins }] {
+    dict set kept $name 1
+}
+set open_nets 0
+foreach net [[block] getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        incr open_nets
+    }
+}
+puts "eco_route: windows around $new_cells new cells and $changed_pins changed pins, [dict size $kept] nets keep their wires"
 proc near_change {x0 y0 x1 y1} {
     for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
         for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
@@ -87,7 +123,8 @@ set shapes [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [[block] getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWireType] ne "ROUTED"} {
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWireType] ne "ROUTED"
+        || [dict exists $kept [$net getName]]} {
         continue
     }
     set box [$wire getBBox]
