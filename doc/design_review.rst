@@ -278,3 +278,84 @@ rules, and the balance of the scan chains with the new flops.
        failing it
      - passes (release run of commit 852f561)
 
+
+Release 1.1 closure and release 2.0
+-----------------------------------
+
+The plan's sections on the closure of the rerouted-net target and on the
+four-tap derivative were reviewed once, against the requirements, the plan
+and the landed sources and records, for faults against the budgets and at
+the limits. Four findings were shown with a failing case (RN-1, RN-2, DV-1
+and DV-2), and the plan was changed for each. The same review found sound:
+the macro areas, the four-tap core of 5.52 to 5.55 mm2 at 46% on a 3:2
+outline, the south row of five macros and the north row with the APB corner,
+the pin counts per edge, the SRAM read path, the pulse-pair read-modify-write
+geometry, the bus at about 0.1 mm longer, the dwell minimum of six pulses,
+the pulse-pair sums without overflow, scan chains of about 1,560 flops, the
+IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RN-1
+     - About 442 nets are rerouted whatever is done (the nets that the ECO
+       creates or re-pins, and about 24 from antenna rounds and the hold
+       stage), so at most 78 sound nets may move against 357 in the first
+       ECO layout. The routing stage freed every net within 0.5 um of any
+       cell on a destroyed net, which takes in the 1.0 cells of the
+       re-pinned nets, and keeping only the new cells off wired sites
+       leaves that class alone.
+     - serious
+     - The moved nets are classed first. The routing stage frees only the
+       window around the new cells and the changed frozen pins, a re-pinned
+       net that only gains pins keeps its wires, and the new cells go on
+       sites without sound li1 or met1 wires within one spacing, with a
+       displacement cap.
+     - the fourth ECO layout: moved-net classes before and after
+       (run record Release 1.1 ECO), and ``nets_rerouted`` in the ECO
+       configuration's goals
+     - STATUS_RN1
+   * - RN-2
+     - 285 of the 300 added cells are used. Moved cones lengthen nets
+       (unrepaired they missed setup by 9.373 ns) and need more repair
+       cells, and a delay cell for every endpoint below 0.150 ns would pass
+       the target, since the 1.0 layout stands at its repair margin on
+       about 120 endpoints.
+     - medium
+     - Displacement cap. A hold delay cell goes only to endpoints that the
+       ECO took below the margin on nets that it rerouted, counted before
+       the stage changed. Other endpoints below the margin but above the
+       sign-off's limit of 0 stay listed weaknesses.
+     - the ECO run record's before-and-after table (cells added, setup of
+       the new paths, port skew, hold at ff) and ``cells_added`` in the
+       goals
+     - STATUS_RN2
+   * - DV-1
+     - The design description has no parameter key and the bench overrides
+       no parameter, so bench, coverage, mutants and the ``rtl`` check
+       elaborate the top at its default of three taps. A four-tap case's
+       write of tap 3 (0x14C) is then unmapped and ends with ``pslverr``,
+       and ``rtl`` compares a nine-macro netlist with eight-macro RTL.
+     - serious
+     - One more patch of the derivative, applied after those of eco/, sets
+       the top's default to four. The bench checks the taps field of
+       STATUS.
+     - the derivative's sign-off ``bench``, ``rtl`` and ``equiv`` checks, and
+       the bench's STATUS check failing on a three-tap copy
+     - STATUS_DV1
+   * - DV-2
+     - A new locked limits file makes ``lock`` fail for 1.0 and 1.1 until
+       the project holds an equal copy, and again when the outline goal is
+       added to it.
+     - low
+     - The lock is copied in the first landing after each change of it.
+     - CI's ``lock`` check of every configuration
+     - the four-tap limits were copied in commit 11c15e1, and ``lock``
+       passes; the outline goal is not yet in the locked file

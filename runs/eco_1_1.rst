@@ -128,6 +128,117 @@ unread outputs), although none of the moved nets was freed by those alone.
 The largest class, met1 over the new cells' pins, is what the new cells'
 sites cost; the fix goes there first.
 
+Fourth attempt
+~~~~~~~~~~~~~~
+
+The fourth layout goes at the three largest classes in one run:
+
+* Clear sites. Before each legalization, every new cell is moved to the
+  nearest site whose li1 and met1 carry no sound wire within one spacing
+  (0.17 and 0.14 um, vias between them included), at most ECO_SITE_CAP =
+  40 um from its first spot. The sound wires are read from the routed
+  database at that moment. A cell with no clear site within the cap takes
+  the nearest free one and is listed in ``eco_sites.txt``. 205 of the 294
+  new cells stand on clear sites (mean displacement 19 um, at most 40 um);
+  89 found none within the cap and took a free one (at most 24 um away).
+* The freed window. The routing stage frees a sound net only where its
+  wire touches a new cell's box (ECO_ROUTE_WINDOW = 0) or a frozen pin whose
+  net changed (10 pins), no longer around every cell of a rerouted net.
+* Kept wires. A frozen net that only gains pins keeps its wires, and the
+  router adds the branches (113 nets). Only new nets and nets that lost a
+  pin are unrouted (315 against 418). The sign-off's ``lvs`` finds 0 opens
+  and 0 shorts on this layout.
+
+Trials of the same run at a 25 um cap found clear sites for only 129
+cells (window of 0.5 um: 305 sound nets moved; window 0: 290) and, with
+only the cells' pin shapes kept clear of met1, for 140 (262 moved). The
+pin-shape rule at 40 um lost 0.3 ns more setup in the layout tool's timer
+than the whole-cell rule, so the whole-cell rule at 40 um was kept. The hold stage also changed
+(see Hold below). Figures from ``make eco-layout`` at the commit that
+landed these changes and a sign-off run of its ``frozen``, ``goals``,
+``lvs``, ``slack`` and ``clocks`` groups on it:
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - Release run of 852f561
+     - Fourth attempt
+   * - cells added (at most 300)
+     - 285 (52 repair, 1 hold delay)
+     - 294 (64 repair, no hold delay)
+   * - cells removed, moved
+     - 28, 0
+     - 28, 0
+   * - nets rerouted, sign-off (at most 520)
+     - 824
+     - 662
+   * - nets rerouted, own count
+     - 801 (285 new, 516 frozen)
+     - 642 (294 new, 348 frozen)
+   * - sound nets moved: site met1, site li1, pin access, track, other
+     - 357: 222, 3, 51, 65, 16
+     - 190: 118, 0, 19, 39, 14
+   * - setup func ss / tt / ff (ns)
+     - +0.536 / +3.707 / +4.999
+     - +0.408 / +3.670 / +4.982
+   * - setup shift ss / tt / ff (ns)
+     - +21.452 / +22.933 / +23.514
+     - +21.444 / +22.929 / +23.512
+   * - hold func ss / tt / ff (ns)
+     - +0.532 / +0.253 / +0.147
+     - +0.530 / +0.258 / +0.145
+   * - hold shift ss / tt / ff (ns)
+     - +0.532 / +0.253 / +0.147
+     - +0.530 / +0.258 / +0.145
+   * - port skew, clock slew
+     - 0.228 ns, 121.7 ps
+     - 0.228 ns, 121.7 ps
+   * - worst touched leaf, clock-pin slew at tt
+     - 0.115 ns
+     - 0.114 ns
+
+The target is missed again, at 662. The floor is the 294 new nets and the
+158 re-pinned ones (452), so 68 moved sound nets at most would pass it. The
+largest class is still met1 over new cells, from the 89 cells that found no
+clear site within the cap. A wider cap finds
+more clear sites but lengthens the new paths: the worst new path,
+``u_ffactor.beam_q[4]`` to ``u_registers.raised[5]``, fell from +0.536 to
++0.408 ns at ss with the cap at 40 um. This is what limits the target now.
+What is left to try is placing the cells that find no clear site where the
+fewest sound nets cross them, and keeping new wires off the frozen clock
+nets (see Hold).
+
+Hold
+~~~~
+
+The 1.0 path ``u_clutter_predictor.data_q[13][9]`` to ``data_q[14][9]``,
+which the ECO does not touch, fell from +0.150 to +0.147 ns at ff in the
+release run. Its capture clock passes ``clkbuf_6_34__f_clk``, whose output
+net gained 4.9 fF (60.4 to 65.3 fF in the sign-off's fast extraction): the
+re-pinned 1.0 net ``net5501``, rerouted by the ECO, ran beside that clock
+net with 9.8 fF of coupling. The branch's delay rose 2.8 ps, so the capture
+edge came 5.6 ps later and the launch edge 1.7 ps later. In the fourth
+attempt ``net5501`` keeps its wires, but its new branch, the new net
+``eco_net7799`` and the moved ``net5502`` run there instead (3.0, 4.7 and
+5.0 fF of coupling, 65.9 fF in all), and the path stands at +0.147 ns.
+
+The hold stage now counts, before it gives any delay cell, the register
+inputs below the flow's 0.15 ns margin on the routed change in the layout
+tool's timer, and compares them with the same count on the 1.0 layout
+(``make build/eco/reports/hold_frozen.txt``, flow/hold_endpoints.tcl). A
+delay cell goes only to an input that the ECO took below the margin on a
+net whose wires the routing stage changed, beside the touched pins as
+before. In the fourth attempt, 6 inputs are below the margin in that
+timer, 3 of which were already below it in 1.0; the 3 that the ECO took
+below (``u_clutter_predictor.tilt_cos_q1[9]`` SCD at +0.145, and two at
++0.150) are on nets that it did not reroute, so none got a cell, and they
+stay listed (build/eco/reports/eco_hold_endpoints.txt). The touched
+``u_dwell_end.n2_r0[14]``, which took a delay cell in the release run at
++0.138 ns, read +0.156 ns in the layout tool's timer this time and got
+none; the sign-off reads it at +0.145 ns at ff, the worst hold of the
+layout, above its limit of 0.
+
 Clock leaves
 ------------
 
