@@ -321,7 +321,8 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
      - the fourth ECO layout: moved-net classes before and after
        (run record Release 1.1 ECO), and ``nets_rerouted`` in the ECO
        configuration's goals
-     - STATUS_RN1
+     - missed: 662 rerouted against 520 after the fourth layout, 190
+       sound nets moved against 357 (signoff/pending)
    * - RN-2
      - 285 of the 300 added cells are used. Moved cones lengthen nets
        (unrepaired they missed setup by 9.373 ns) and need more repair
@@ -336,7 +337,8 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
      - the ECO run record's before-and-after table (cells added, setup of
        the new paths, port skew, hold at ff) and ``cells_added`` in the
        goals
-     - STATUS_RN2
+     - passes: 294 cells added of 300, no delay cell needed, setup of the
+       new paths +0.408 ns; hold at ff +0.145 ns stays a listed weakness
    * - DV-1
      - The design description has no parameter key and the bench overrides
        no parameter, so bench, coverage, mutants and the ``rtl`` check
@@ -349,7 +351,8 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
        STATUS.
      - the derivative's sign-off ``bench``, ``rtl`` and ``equiv`` checks, and
        the bench's STATUS check failing on a three-tap copy
-     - STATUS_DV1
+     - open: the derivative is built in its own folder; its sign-off has
+       not yet run in a release run
    * - DV-2
      - A new locked limits file makes ``lock`` fail for 1.0 and 1.1 until
        the project holds an equal copy, and again when the outline goal is
