@@ -13,7 +13,7 @@ ECO_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
 
 ECO_SECOND_MAKE_CHECKS = eco-scan-sim eco-xcheck eco-equiv-final eco-ihp-timing eco-ihp-sim eco-check-floorplan \
     eco-density eco-lag-proof eco-start-check eco-clock-insertion eco-lef-pins
-ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault eco-except-list
+ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault eco-meet-fault eco-except-list
 # The sign-off's folder of 1.1, as SIGNOFF_OUT gives it in the second make
 ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/$(DESIGN)
 ECO_SIGNOFF_LOG = $(ECO_DIR)/signoff/$(DESIGN)_eco.log
@@ -49,6 +49,30 @@ eco-bench-fault: eco-src
 	    $(ECO_SRC)/tb/tb_crocoite.sv --design $(ECO_DESIGN) --cases $(ECO_SRC)/tests/cases \
 	    --label "RTL with RAISED one cycle late" --work $(ECO_FAULT_DIR)/raise_late/run \
 	    2>&1 | tee $(ECO_DIR)/reports/bench_fault.txt; test $${PIPESTATUS[0]} -eq 0
+
+# $(call eco_bench,RTL,CASES,LABEL,WORK): every bench run of the patched copy
+# on other RTL files or cases
+eco_bench = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)' --define $(KIT_DEFINES) \
+    --source $(KIT_MODELS) $(SRAM_MODELS) $(1) $(ECO_SRC)/tb/tb_crocoite.sv --design $(ECO_DESIGN) \
+    --cases $(2) --label "$(3)" --work $(4)
+
+# The meeting rule of a raise and a write of 1 to RAISED, checked in the cycle
+# in which the bench finds that a write acts. A register file whose writes act
+# a cycle later than its reads must pass, and one in which the write wins over
+# the raise must fail.
+ECO_SLOW_WRITE = $(ECO_FAULT_DIR)/slow_write/src
+ECO_CLEAR_WINS = $(ECO_FAULT_DIR)/clear_wins/src
+
+.PHONY: eco-meet-fault
+eco-meet-fault: eco-src
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/raise_meet_fault.py --source $(ECO_SRC) --variant slow-write --output $(ECO_SLOW_WRITE)
+	python3 scripts/raise_meet_fault.py --source $(ECO_SRC) --variant clear-wins --output $(ECO_CLEAR_WINS)
+	{ $(call eco_bench,$(patsubst $(ECO_SRC)/%,$(ECO_SLOW_WRITE)/%,$(ECO_RTL_SOURCES)),$(ECO_SRC)/tests/cases,RTL with writes a cycle slower than reads,$(ECO_FAULT_DIR)/slow_write/run) && \
+	  $(expect_fail) --name "a write of 1 to RAISED that wins over the raise" --log $(ECO_FAULT_DIR)/clear_wins.txt \
+	      --expect '^FAIL ' --expect 'no later than the raise cycle \(lag -?[0-9]+\), cleared it' -- \
+	      $(call eco_bench,$(patsubst $(ECO_SRC)/%,$(ECO_CLEAR_WINS)/%,$(ECO_RTL_SOURCES)),$(ECO_SRC)/tests/cases,RTL where the clear wins,$(ECO_FAULT_DIR)/clear_wins/run); \
+	} 2>&1 | tee $(ECO_DIR)/reports/meet_fault.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The frozen check's exceptions in the configuration of 1.1 must be exactly
 # the cells that the ECO swept or resized and the flops that it added. A cell

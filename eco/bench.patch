@@ -1,14 +1,15 @@
 --- a/tb/tb_crocoite.sv
 +++ b/tb/tb_crocoite.sv
-@@ -95,6 +95,7 @@
+@@ -95,6 +95,8 @@
  
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_STATUS = 12'h008;
 +  localparam logic [11:0] ADDR_ALERTS = 12'h010;
++  localparam logic [11:0] ADDR_PARAMS = 12'h100;
    localparam logic [31:0] ID_VALUE = 32'h4350_5753;
  
    localparam int STALL_LIMIT = 100000;
-@@ -103,6 +104,8 @@
+@@ -103,6 +105,8 @@
    localparam int DRAIN_LIMIT = 50000;
    localparam int TAIL_CYCLES = 2000;
    localparam int ERROR_LIMIT = 10;
@@ -17,7 +18,7 @@
  
    // Run state and verdict
    longint unsigned cycle = 0;
-@@ -113,7 +116,10 @@
+@@ -113,7 +117,10 @@
    string first_error = "";
    longint unsigned first_error_cycle = 0;
    string test_name = "";
@@ -29,7 +30,7 @@
    int stim_line = 0;
    string stim_text = "";
  
-@@ -208,6 +214,23 @@
+@@ -208,6 +215,23 @@
      return words[index].atohex();
    endfunction
  
@@ -53,7 +54,7 @@
    task automatic read_expected(input string path);
      int file;
      int number;
-@@ -230,8 +253,7 @@
+@@ -230,8 +254,7 @@
        end else if (words[0] == "B" && words.size() == 1) begin
          epoch_end.push_back(expected_data.size());
        end else if (words[0] == "F" && words.size() == 3) begin
@@ -63,13 +64,13 @@
        end else begin
          report_error($sformatf("%s line %0d not understood: %s", path, number, trimmed(line)));
        end
-@@ -240,6 +262,21 @@
+@@ -240,6 +263,23 @@
      $fclose(file);
    endtask
  
-+  // Raises seen in the sector words, and the ALERTS accesses made on an idle bus.
-+  // A read whose alert bit s is set must show RAISED bit 8 + s too, unless a write
-+  // of 1 to that bit may have landed since a read last showed the alert clear.
++  // Raises seen in the sector words, and the ALERTS, STATUS and parameter accesses made
++  // on an idle bus. A read whose alert bit s is set must show RAISED bit 8 + s too, unless
++  // a write of 1 to that bit may have landed since a read last showed the alert clear.
 +  logic [7:0]      alert_bits_seen = '0;
 +  logic [7:0]      raised_seen = '0;
 +  logic [7:0]      raised_written = '0;
@@ -78,14 +79,16 @@
 +  longint unsigned raise_cycle [$];
 +  longint unsigned access_setup [$];
 +  bit              access_write [$];
++  logic [11:0]     access_address [$];
 +  logic [31:0]     access_value [$];
++  bit              access_error [$];
 +  logic [7:0]      access_raised [$];
 +  bit              access_answered [$];
 +
    // Alert stream monitor
    int core_resets = 0;
    int epoch = 0;
-@@ -273,6 +310,22 @@
+@@ -273,6 +313,22 @@
        alert_waiting = rst_n && alert_valid && !alert_ready;
        alert_offered = {alert_last, alert_data};
  
@@ -108,7 +111,7 @@
        if (alert_valid && alert_ready) begin
          alert_words++;
          alert_progress = cycle;
-@@ -512,12 +565,104 @@
+@@ -512,12 +568,147 @@
      return write ? string'("write") : string'("read");
    endfunction
  
@@ -132,74 +135,117 @@
 +          access_answered[index] = 1'b1;
 +        end
 +    end
-+    if (quiet) begin
-+      access_setup.push_back(setup_cycle);
-+      access_write.push_back(write);
-+      access_value.push_back(value);
-+      access_raised.push_back('0);
-+      access_answered.push_back(1'b0);
-+    end
++    if (quiet)
++      note_access(write, ADDR_ALERTS, value, 1'b0, setup_cycle);
 +  endtask
 +
-+  // M line. Lags run from the cycle in which the raising sector word was taken to the setup edge
-+  // of an access. A read shows the alert once the register file acts after the raise edge, and a
-+  // write of 1 clears RAISED only then. Reads and writes take the same path through the bridge,
-+  // so a write at the last lag whose read still misses the alert lands in the raise cycle, where
-+  // the raise must win.
-+  task automatic check_raise_edge(input string where);
++  task automatic note_access(input bit write, input logic [11:0] address, input logic [31:0] value, input bit error,
++                             input longint unsigned setup_cycle);
++    access_setup.push_back(setup_cycle);
++    access_write.push_back(write);
++    access_address.push_back(address);
++    access_value.push_back(value);
++    access_error.push_back(error);
++    access_raised.push_back('0);
++    access_answered.push_back(1'b0);
++  endtask
++
++  // Lags run from the cycle in which the raising sector word was taken to the setup edge of an
++  // access. An edge is pinned when every access of its kind within the window of a raise saw the
++  // state before it up to one lag and the state after it from the next (kind 0: ALERTS reads and
++  // the raising sector's alert bit, 1: STATUS reads and SHADOW_BUSY, 2: parameter writes and
++  // their refusal while SHADOW_BUSY is set). last_before is that lag.
++  task automatic find_edge(input string where, input int kind, output int last_before, output bit pinned);
++    string what [3] = '{"ALERTS reads", "STATUS reads", "parameter writes"};
 +    int lag;
-+    int first_seen;
-+    int last_missed;
-+    int reads;
++    int first_after;
++    int before_count;
++    int after_count;
++    bit of_kind;
++    bit earlier;
++    last_before = -RAISE_WINDOW - 1;
++    first_after = RAISE_WINDOW + 1;
++    before_count = 0;
++    after_count = 0;
++    foreach (raise_cycle[raise])
++      foreach (access_setup[index]) begin
++        lag = int'(longint'(access_setup[index]) - longint'(raise_cycle[raise]));
++        case (kind)
++          0: of_kind = !access_write[index] && access_address[index][11:2] == ADDR_ALERTS[11:2];
++          1: of_kind = !access_write[index] && access_address[index][11:2] == ADDR_STATUS[11:2];
++          default: of_kind = access_write[index] && access_address[index][11:6] == ADDR_PARAMS[11:6];
++        endcase
++        if (of_kind && lag >= -RAISE_WINDOW && lag <= RAISE_WINDOW) begin
++          case (kind)
++            0: earlier = !access_value[index][raise_sector[raise]];
++            1: earlier = access_value[index][1];
++            default: earlier = access_error[index];
++          endcase
++          if (earlier) begin
++            before_count++;
++            last_before = (lag > last_before) ? lag : last_before;
++          end else begin
++            after_count++;
++            first_after = (lag < first_after) ? lag : first_after;
++          end
++        end
++      end
++    pinned = before_count > 0 && after_count > 0 && last_before + 1 == first_after;
++    if (!pinned)
++      report_error($sformatf("%s: %0d %s before and %0d after the edge around %0d raises do not pin it (last before at lag %0d, first after at lag %0d)",
++                             where, before_count, what[kind], after_count, raise_cycle.size(), last_before, first_after));
++  endtask
++
++  // M line. A read shows the alert once the register file acts after the raise edge, and a write
++  // of 1 clears RAISED only then. The lag at which a write acts in the raise cycle is not taken
++  // from the reads: the copy that ends SHADOW_BUSY in the same trials is seen once by STATUS reads
++  // (the last that still shows SHADOW_BUSY samples the copy cycle) and once by parameter writes
++  // (the last refused acts in it), and their lags differ by as much as the paths of reads and
++  // writes through the bridge. In the raise cycle the raise must win.
++  task automatic check_raise_edge(input string where);
++    int raise_read;
++    int copy_read;
++    int copy_write;
++    bit raise_pinned;
++    bit read_pinned;
++    bit write_pinned;
++    int meet;
++    int lag;
 +    int writes;
 +    int met;
 +    bit kept;
-+    first_seen = RAISE_WINDOW + 1;
-+    last_missed = -RAISE_WINDOW - 1;
-+    reads = 0;
++    find_edge(where, 0, raise_read, raise_pinned);
++    find_edge(where, 1, copy_read, read_pinned);
++    find_edge(where, 2, copy_write, write_pinned);
++    if (!raise_pinned || !read_pinned || !write_pinned)
++      return;
++    meet = raise_read + copy_write - copy_read;
++
 +    writes = 0;
 +    met = 0;
 +    foreach (raise_cycle[raise])
 +      foreach (access_setup[index]) begin
 +        lag = int'(longint'(access_setup[index]) - longint'(raise_cycle[raise]));
-+        if (!access_write[index] && lag >= -RAISE_WINDOW && lag <= RAISE_WINDOW) begin
-+          reads++;
-+          if (access_value[index][raise_sector[raise]])
-+            first_seen = (lag < first_seen) ? lag : first_seen;
-+          else
-+            last_missed = (lag > last_missed) ? lag : last_missed;
-+        end
-+      end
-+    if (reads == 0 || last_missed + 1 != first_seen) begin
-+      report_error($sformatf("%s: %0d ALERTS reads around %0d raises do not pin the raise edge (alert last missed at lag %0d, first seen at lag %0d)",
-+                             where, reads, raise_cycle.size(), last_missed, first_seen));
-+      return;
-+    end
-+
-+    foreach (raise_cycle[raise])
-+      foreach (access_setup[index]) begin
-+        lag = int'(longint'(access_setup[index]) - longint'(raise_cycle[raise]));
-+        if (access_write[index] && access_value[index][8 + raise_sector[raise]]
-+            && lag >= -RAISE_WINDOW && lag <= RAISE_WINDOW) begin
++        if (access_write[index] && access_address[index][11:2] == ADDR_ALERTS[11:2]
++            && access_value[index][8 + raise_sector[raise]] && lag >= -RAISE_WINDOW && lag <= RAISE_WINDOW) begin
 +          writes++;
 +          kept = access_raised[index][raise_sector[raise]];
 +          if (!access_answered[index])
 +            report_error($sformatf("%s: no ALERTS read followed the write at lag %0d", where, lag));
-+          else if (lag < first_seen && !kept)
-+            report_error($sformatf("%s: a write of 1 to RAISED bit %0d at lag %0d, no later than the raise, cleared it",
-+                                   where, 8 + raise_sector[raise], lag));
-+          else if (lag >= first_seen && kept)
-+            report_error($sformatf("%s: a write of 1 to RAISED bit %0d at lag %0d, after the raise, left it set",
-+                                   where, 8 + raise_sector[raise], lag));
-+          else if (lag == first_seen - 1)
++          else if (lag <= meet && !kept)
++            report_error($sformatf("%s: a write of 1 to RAISED bit %0d at lag %0d, no later than the raise cycle (lag %0d), cleared it",
++                                   where, 8 + raise_sector[raise], lag, meet));
++          else if (lag > meet && kept)
++            report_error($sformatf("%s: a write of 1 to RAISED bit %0d at lag %0d, after the raise cycle (lag %0d), left it set",
++                                   where, 8 + raise_sector[raise], lag, meet));
++          else if (lag == meet)
 +            met++;
 +        end
 +      end
 +    if (met == 0)
-+      report_error($sformatf("%s: none of %0d writes of 1 to RAISED met a raise in its cycle (lag %0d)",
-+                             where, writes, first_seen - 1));
-+    $display("%s: %0d raises, and within %0d cycles of them %0d ALERTS reads put the raise edge between lags %0d and %0d, where %0d of %0d writes of 1 to RAISED met it",
-+             where, raise_cycle.size(), RAISE_WINDOW, reads, last_missed, first_seen, met, writes);
++      report_error($sformatf("%s: none of %0d writes of 1 to RAISED met a raise in its cycle (lag %0d)", where, writes, meet));
++    $display("%s: %0d raises; within %0d cycles of them the last ALERTS read without the alert is at lag %0d, the last STATUS read with SHADOW_BUSY at lag %0d and the last refused parameter write at lag %0d, so a write at lag %0d acts in the raise cycle, where %0d of %0d writes of 1 to RAISED met it",
++             where, raise_cycle.size(), RAISE_WINDOW, raise_read, copy_read, copy_write, meet, met, writes);
 +  endtask
 +
    // One transfer. With at_once set, the caller has claimed the bus and the setup phase starts now,
@@ -213,7 +259,7 @@
      done = 1'b0;
      read_data = '0;
      error = 1'b0;
-@@ -535,6 +680,7 @@
+@@ -535,6 +726,7 @@
        end
      end
  
@@ -221,7 +267,7 @@
      psel = 1'b1;
      penable = 1'b0;
      pwrite = write;
-@@ -542,6 +688,7 @@
+@@ -542,6 +734,7 @@
      apb_noise = shuffle(apb_noise);
      pwdata = write ? data : apb_noise;
      @(posedge pclk);
@@ -229,16 +275,18 @@
      @(negedge pclk);
      penable = 1'b1;
  
-@@ -562,6 +709,8 @@
+@@ -562,6 +755,10 @@
        apb_transfers++;
        apb_progress = cycle;
      end
 +    if (address[11:2] == ADDR_ALERTS[11:2])
 +      note_alerts(write, write ? data : read_data, error, done, quiet, setup_cycle);
++    else if (quiet && done && (write ? address[11:6] == ADDR_PARAMS[11:6] : (address[11:2] == ADDR_STATUS[11:2] && !error)))
++      note_access(write, address, write ? data : read_data, error, setup_cycle);
  
      psel = 1'b0;
      penable = 1'b0;
-@@ -671,7 +820,9 @@
+@@ -671,7 +868,9 @@
    endtask
  
    // Access in the first pclk cycle after a reset ends. Another access still on the bus makes it wait.
@@ -249,7 +297,7 @@
      int line;
      bit at_once;
      line = stim_line;
-@@ -679,28 +830,44 @@
+@@ -679,28 +878,44 @@
      if (at_once)
        apb_busy = 1'b1;
      else
@@ -301,7 +349,7 @@
      longint unsigned start;
      ready_mode = 0;
      if (!on_fall)
-@@ -710,10 +877,45 @@
+@@ -710,10 +925,47 @@
      while (!drained() && !alert_broken && !finished && cycle - ((alert_progress > start) ? alert_progress : start) < DRAIN_LIMIT)
        @(negedge clk);
      if (!drained() && !alert_broken && !finished)
@@ -326,7 +374,9 @@
 +    raise_cycle.delete();
 +    access_setup.delete();
 +    access_write.delete();
++    access_address.delete();
 +    access_value.delete();
++    access_error.delete();
 +    access_raised.delete();
 +    access_answered.delete();
 +  endtask
@@ -349,7 +399,7 @@
      if (core_resets != epoch_end.size() - 1)
        report_error($sformatf("the stimulus applied %0d core resets, the expected file marks %0d",
                               core_resets, epoch_end.size() - 1));
-@@ -736,7 +938,7 @@
+@@ -736,7 +988,7 @@
        if (words.size() == 0 || words[0].getc(0) == "#")
          continue;
        stim_text = trimmed(line);
@@ -358,7 +408,7 @@
  
        if (words[0] == "S" && words.size() == 5) begin
          send_sample(hex_word(1), hex_word(2) != 0, hex_word(3), hex_word(4));
-@@ -748,20 +950,39 @@
+@@ -748,20 +1000,39 @@
        end else if (words[0] == "R" && words.size() == 5) begin
          apb_check(1'b0, hex_word(1), hex_word(2), hex_word(3), response_word(4), 1'b0, where);
          on_fall = 1'b0;
@@ -385,11 +435,11 @@
 +      end else if (words[0] == "Y" && words.size() == 5) begin
 +        pull_bus_reset(hex_word(1));
 +        access_after_reset(1'b0, 1'b1, hex_word(2), hex_word(3), 32'h0, response_word(4));
-         on_fall = 1'b0;
++        on_fall = 1'b0;
 +      end else if (words[0] == "Y" && words.size() == 6) begin
 +        pull_bus_reset(hex_word(1));
 +        access_after_reset(1'b0, 1'b0, hex_word(2), hex_word(3), hex_word(4), response_word(5));
-+        on_fall = 1'b0;
+         on_fall = 1'b0;
 +      end else if (words[0] == "G" && words.size() == 2) begin
 +        if (!on_fall)
 +          @(negedge clk);
@@ -401,7 +451,7 @@
        end else if (words[0] == "D" && words.size() == 2) begin
          if (!on_fall)
            @(negedge clk);
-@@ -779,9 +1000,6 @@
+@@ -779,9 +1050,6 @@
        stim_progress = cycle;
      end
      $fclose(file);
@@ -411,7 +461,7 @@
    endtask
  
    // Figures of the expected file, and the ones this bench measures
-@@ -875,10 +1093,18 @@
+@@ -875,10 +1143,18 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        report_error("no +test=NAME given");
      end
@@ -432,7 +482,7 @@
      end
  
      #1.0;
-@@ -894,8 +1120,17 @@
+@@ -894,8 +1170,17 @@
        @(negedge pclk);
      on_fall = 1'b0;
  
