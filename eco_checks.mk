@@ -13,7 +13,7 @@ ECO_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
 
 ECO_SECOND_MAKE_CHECKS = eco-scan-sim eco-xcheck eco-equiv-final eco-ihp-timing eco-ihp-sim eco-check-floorplan \
     eco-density eco-lag-proof eco-start-check eco-clock-insertion eco-lef-pins
-ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault eco-meet-fault eco-except-list
+ECO_OWN_CHECKS = $(ECO_SECOND_MAKE_CHECKS) eco-bench-fault eco-meet-fault eco-taps-fault eco-except-list
 # The sign-off's folder of 1.1, as SIGNOFF_OUT gives it in the second make
 ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/$(DESIGN)
 ECO_SIGNOFF_LOG = $(ECO_DIR)/signoff/$(DESIGN)_eco.log
@@ -73,6 +73,19 @@ eco-meet-fault: eco-src
 	      --expect '^FAIL ' --expect 'no later than the raise cycle \(lag -?[0-9]+\), cleared it' -- \
 	      $(call eco_bench,$(patsubst $(ECO_SRC)/%,$(ECO_CLEAR_WINS)/%,$(ECO_RTL_SOURCES)),$(ECO_SRC)/tests/cases,RTL where the clear wins,$(ECO_FAULT_DIR)/clear_wins/run); \
 	} 2>&1 | tee $(ECO_DIR)/reports/meet_fault.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The patched copy at three taps against cases made for four taps: the tap
+# count in STATUS must fail every bench run.
+ECO_TAPS_FAULT = $(ECO_FAULT_DIR)/taps/src
+
+.PHONY: eco-taps-fault
+eco-taps-fault: eco-src
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/taps_fault.py --source $(ECO_SRC) --rtl-taps 3 --case-taps 4 --output $(ECO_TAPS_FAULT)
+	$(expect_fail) --name "RTL at three taps with cases for four" --log $(ECO_FAULT_DIR)/taps.txt \
+	    --expect 'FAIL .*: ([0-9]+) of \1 runs' --expect 'STATUS gives NOTCH_TAPS = 3, the cases are for 4' -- \
+	    $(call eco_bench,$(patsubst $(ECO_SRC)/%,$(ECO_TAPS_FAULT)/%,$(ECO_RTL_SOURCES)),$(ECO_TAPS_FAULT)/tests/cases,RTL at three taps with cases for four,$(ECO_FAULT_DIR)/taps/run) \
+	    2>&1 | tee $(ECO_DIR)/reports/taps_fault.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The frozen check's exceptions in the configuration of 1.1 must be exactly
 # the cells that the ECO swept or resized and the flops that it added. A cell

@@ -30,7 +30,15 @@
    int stim_line = 0;
    string stim_text = "";
  
-@@ -208,6 +215,23 @@
+@@ -166,6 +173,7 @@
+   logic        expected_last [$];
+   int          expected_line [$];
+   int          epoch_end [$];
++  int          case_taps = -1;
+   string       figure_name [$];
+   int          figure_value [$];
+ 
+@@ -208,6 +216,23 @@
      return words[index].atohex();
    endfunction
  
@@ -54,9 +62,14 @@
    task automatic read_expected(input string path);
      int file;
      int number;
-@@ -230,8 +254,7 @@
+@@ -229,9 +254,12 @@
+         expected_line.push_back(number);
        end else if (words[0] == "B" && words.size() == 1) begin
          epoch_end.push_back(expected_data.size());
++      end else if (words[0] == "F" && words.size() == 3 && words[1] == "taps") begin
++        if (case_taps >= 0 && case_taps != words[2].atohex())
++          report_error($sformatf("%s is for %0d taps, the case before it for %0d", path, words[2].atohex(), case_taps));
++        case_taps = words[2].atohex();
        end else if (words[0] == "F" && words.size() == 3) begin
 -        figure_name.push_back(words[1]);
 -        figure_value.push_back(words[2].atohex());
@@ -64,7 +77,7 @@
        end else begin
          report_error($sformatf("%s line %0d not understood: %s", path, number, trimmed(line)));
        end
-@@ -240,6 +263,23 @@
+@@ -240,6 +268,23 @@
      $fclose(file);
    endtask
  
@@ -88,7 +101,7 @@
    // Alert stream monitor
    int core_resets = 0;
    int epoch = 0;
-@@ -273,6 +313,22 @@
+@@ -273,6 +318,22 @@
        alert_waiting = rst_n && alert_valid && !alert_ready;
        alert_offered = {alert_last, alert_data};
  
@@ -111,7 +124,7 @@
        if (alert_valid && alert_ready) begin
          alert_words++;
          alert_progress = cycle;
-@@ -512,12 +568,147 @@
+@@ -512,12 +573,147 @@
      return write ? string'("write") : string'("read");
    endfunction
  
@@ -259,7 +272,7 @@
      done = 1'b0;
      read_data = '0;
      error = 1'b0;
-@@ -535,6 +726,7 @@
+@@ -535,6 +731,7 @@
        end
      end
  
@@ -267,7 +280,7 @@
      psel = 1'b1;
      penable = 1'b0;
      pwrite = write;
-@@ -542,6 +734,7 @@
+@@ -542,6 +739,7 @@
      apb_noise = shuffle(apb_noise);
      pwdata = write ? data : apb_noise;
      @(posedge pclk);
@@ -275,7 +288,7 @@
      @(negedge pclk);
      penable = 1'b1;
  
-@@ -562,6 +755,10 @@
+@@ -562,6 +760,10 @@
        apb_transfers++;
        apb_progress = cycle;
      end
@@ -286,7 +299,7 @@
  
      psel = 1'b0;
      penable = 1'b0;
-@@ -671,7 +868,9 @@
+@@ -671,7 +873,9 @@
    endtask
  
    // Access in the first pclk cycle after a reset ends. Another access still on the bus makes it wait.
@@ -297,7 +310,7 @@
      int line;
      bit at_once;
      line = stim_line;
-@@ -679,28 +878,44 @@
+@@ -679,28 +883,44 @@
      if (at_once)
        apb_busy = 1'b1;
      else
@@ -349,7 +362,7 @@
      longint unsigned start;
      ready_mode = 0;
      if (!on_fall)
-@@ -710,10 +925,47 @@
+@@ -710,10 +930,63 @@
      while (!drained() && !alert_broken && !finished && cycle - ((alert_progress > start) ? alert_progress : start) < DRAIN_LIMIT)
        @(negedge clk);
      if (!drained() && !alert_broken && !finished)
@@ -381,6 +394,22 @@
 +    access_answered.delete();
 +  endtask
 +
++  // STATUS gives the tap count of the top as elaborated, which must be the one the cases were made for
++  task automatic check_taps();
++    logic [31:0] status;
++    logic error;
++    bit done;
++    if (case_taps < 0) begin
++      report_error("the expected files give no tap count");
++      return;
++    end
++    apb_transfer(1'b0, ADDR_STATUS, 32'h0, 1'b0, status, error, done);
++    if (!done || error !== 1'b0)
++      report_error($sformatf("the STATUS read for the tap count ended with pslverr %b", error));
++    else if (status[22:20] != case_taps)
++      report_error($sformatf("STATUS gives NOTCH_TAPS = %0d, the cases are for %0d", status[22:20], case_taps));
++  endtask
++
 +  // Once the last pass is done, ALERTS holds the alert bits of the last sector word, and RAISED
 +  // every raise that the sector words showed since the last core reset, unless a write cleared it.
 +  task automatic check_alerts_history();
@@ -399,7 +428,7 @@
      if (core_resets != epoch_end.size() - 1)
        report_error($sformatf("the stimulus applied %0d core resets, the expected file marks %0d",
                               core_resets, epoch_end.size() - 1));
-@@ -736,7 +988,7 @@
+@@ -736,7 +1009,7 @@
        if (words.size() == 0 || words[0].getc(0) == "#")
          continue;
        stim_text = trimmed(line);
@@ -408,7 +437,7 @@
  
        if (words[0] == "S" && words.size() == 5) begin
          send_sample(hex_word(1), hex_word(2) != 0, hex_word(3), hex_word(4));
-@@ -748,20 +1000,39 @@
+@@ -748,20 +1021,39 @@
        end else if (words[0] == "R" && words.size() == 5) begin
          apb_check(1'b0, hex_word(1), hex_word(2), hex_word(3), response_word(4), 1'b0, where);
          on_fall = 1'b0;
@@ -451,7 +480,7 @@
        end else if (words[0] == "D" && words.size() == 2) begin
          if (!on_fall)
            @(negedge clk);
-@@ -779,9 +1050,6 @@
+@@ -779,9 +1071,6 @@
        stim_progress = cycle;
      end
      $fclose(file);
@@ -461,7 +490,7 @@
    endtask
  
    // Figures of the expected file, and the ones this bench measures
-@@ -875,10 +1143,18 @@
+@@ -875,10 +1164,18 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        report_error("no +test=NAME given");
      end
@@ -482,8 +511,12 @@
      end
  
      #1.0;
-@@ -894,8 +1170,17 @@
+@@ -892,10 +1189,21 @@
+     join
+     repeat (10)
        @(negedge pclk);
++    if (errors == 0)
++      check_taps();
      on_fall = 1'b0;
  
 -    if (errors == 0)

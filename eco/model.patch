@@ -225,6 +225,16 @@
          if mask & ~known:
              raise CaseError(f"poll of 0x{addr:03X} on bits the model can't follow")
          if (data ^ value) & mask:
+@@ -952,7 +1034,8 @@
+         return self.stim, self.expected
+ 
+     def summary(self):
+-        lines = [f"F samples {self.stats['samples']:x}",
++        lines = [f"F taps {self.taps:x}",
++                 f"F samples {self.stats['samples']:x}",
+                  f"F words {self.stats['words']:x}",
+                  f"F cycles_estimate {int(self.cycle):x}"]
+         return lines
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -18,7 +18,9 @@
@@ -383,7 +393,7 @@
          write_readme(args.out, args.taps, [(name, CASES[name][1]) for name in names])
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -333,3 +333,121 @@
+@@ -333,3 +333,126 @@
      model = run([Event("X", 2)])
      with pytest.raises(CaseError):
          model.execute(Event("R", 0x008))
@@ -505,3 +515,8 @@
 +    assert all(not int(fields[3], 16) & cm.STATUS_SHADOW_BUSY for fields in status)
 +    assert all(int(fields[3], 16) & (7 << 20) == 7 << 20 for fields in status)
 +    assert all(fields[2:] == ["6", "x"] for fields in writes)
++
++
++@pytest.mark.parametrize("taps", [3, 4, 5])
++def test_expected_files_give_the_tap_count(taps):
++    assert Model(taps).summary()[0] == f"F taps {taps:x}"
