@@ -464,11 +464,11 @@
 +      end else if (words[0] == "Y" && words.size() == 5) begin
 +        pull_bus_reset(hex_word(1));
 +        access_after_reset(1'b0, 1'b1, hex_word(2), hex_word(3), 32'h0, response_word(4));
-+        on_fall = 1'b0;
+         on_fall = 1'b0;
 +      end else if (words[0] == "Y" && words.size() == 6) begin
 +        pull_bus_reset(hex_word(1));
 +        access_after_reset(1'b0, 1'b0, hex_word(2), hex_word(3), hex_word(4), response_word(5));
-         on_fall = 1'b0;
++        on_fall = 1'b0;
 +      end else if (words[0] == "G" && words.size() == 2) begin
 +        if (!on_fall)
 +          @(negedge clk);
@@ -511,8 +511,20 @@
      end
  
      #1.0;
-@@ -892,10 +1189,21 @@
-     join
+@@ -886,16 +1183,31 @@
+     presetn = 1'b0;
+     reset_prologue();
+     presetn = 1'b0;
++    // The bus reset runs beside the shorter core reset and ends last. A join would do, but the
++    // sign-off's coverage build splits this long sequence and can leave the join apart from
++    // the fork that it waits for, which then does not compile.
+     fork
+-      pull_core_reset(8);
+       pull_bus_reset(4);
+-    join
++    join_none
++    pull_core_reset(8);
++    wait (presetn === 1'b1);
      repeat (10)
        @(negedge pclk);
 +    if (errors == 0)
