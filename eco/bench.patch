@@ -124,7 +124,7 @@
        if (alert_valid && alert_ready) begin
          alert_words++;
          alert_progress = cycle;
-@@ -512,12 +573,147 @@
+@@ -512,12 +573,148 @@
      return write ? string'("write") : string'("read");
    endfunction
  
@@ -211,10 +211,11 @@
 +
 +  // M line. A read shows the alert once the register file acts after the raise edge, and a write
 +  // of 1 clears RAISED only then. The lag at which a write acts in the raise cycle is not taken
-+  // from the reads: the copy that ends SHADOW_BUSY in the same trials is seen once by STATUS reads
-+  // (the last that still shows SHADOW_BUSY samples the copy cycle) and once by parameter writes
-+  // (the last refused acts in it), and their lags differ by as much as the paths of reads and
-+  // writes through the bridge. In the raise cycle the raise must win.
++  // from the reads. In the copy trials the copy that ends SHADOW_BUSY follows the raise at a fixed
++  // distance, and it is seen once by STATUS reads (the last that still shows SHADOW_BUSY samples
++  // the copy cycle) and once by parameter writes (the last one refused acts in it). The two lags
++  // differ by as much as the paths of reads and writes through the bridge. In the raise cycle the
++  // raise must win.
 +  task automatic check_raise_edge(input string where);
 +    int raise_read;
 +    int copy_read;
@@ -272,7 +273,7 @@
      done = 1'b0;
      read_data = '0;
      error = 1'b0;
-@@ -535,6 +731,7 @@
+@@ -535,6 +732,7 @@
        end
      end
  
@@ -280,7 +281,7 @@
      psel = 1'b1;
      penable = 1'b0;
      pwrite = write;
-@@ -542,6 +739,7 @@
+@@ -542,6 +740,7 @@
      apb_noise = shuffle(apb_noise);
      pwdata = write ? data : apb_noise;
      @(posedge pclk);
@@ -288,7 +289,7 @@
      @(negedge pclk);
      penable = 1'b1;
  
-@@ -562,6 +760,10 @@
+@@ -562,6 +761,10 @@
        apb_transfers++;
        apb_progress = cycle;
      end
@@ -299,7 +300,7 @@
  
      psel = 1'b0;
      penable = 1'b0;
-@@ -671,7 +873,9 @@
+@@ -671,7 +874,9 @@
    endtask
  
    // Access in the first pclk cycle after a reset ends. Another access still on the bus makes it wait.
@@ -310,7 +311,7 @@
      int line;
      bit at_once;
      line = stim_line;
-@@ -679,28 +883,44 @@
+@@ -679,28 +884,44 @@
      if (at_once)
        apb_busy = 1'b1;
      else
@@ -362,7 +363,7 @@
      longint unsigned start;
      ready_mode = 0;
      if (!on_fall)
-@@ -710,10 +930,63 @@
+@@ -710,10 +931,63 @@
      while (!drained() && !alert_broken && !finished && cycle - ((alert_progress > start) ? alert_progress : start) < DRAIN_LIMIT)
        @(negedge clk);
      if (!drained() && !alert_broken && !finished)
@@ -428,7 +429,7 @@
      if (core_resets != epoch_end.size() - 1)
        report_error($sformatf("the stimulus applied %0d core resets, the expected file marks %0d",
                               core_resets, epoch_end.size() - 1));
-@@ -736,7 +1009,7 @@
+@@ -736,7 +1010,7 @@
        if (words.size() == 0 || words[0].getc(0) == "#")
          continue;
        stim_text = trimmed(line);
@@ -437,7 +438,7 @@
  
        if (words[0] == "S" && words.size() == 5) begin
          send_sample(hex_word(1), hex_word(2) != 0, hex_word(3), hex_word(4));
-@@ -748,20 +1021,39 @@
+@@ -748,20 +1022,39 @@
        end else if (words[0] == "R" && words.size() == 5) begin
          apb_check(1'b0, hex_word(1), hex_word(2), hex_word(3), response_word(4), 1'b0, where);
          on_fall = 1'b0;
@@ -480,7 +481,7 @@
        end else if (words[0] == "D" && words.size() == 2) begin
          if (!on_fall)
            @(negedge clk);
-@@ -779,9 +1071,6 @@
+@@ -779,9 +1072,6 @@
        stim_progress = cycle;
      end
      $fclose(file);
@@ -490,7 +491,7 @@
    endtask
  
    // Figures of the expected file, and the ones this bench measures
-@@ -875,10 +1164,18 @@
+@@ -875,10 +1165,18 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        report_error("no +test=NAME given");
      end
@@ -511,7 +512,7 @@
      end
  
      #1.0;
-@@ -886,16 +1183,31 @@
+@@ -886,16 +1184,31 @@
      presetn = 1'b0;
      reset_prologue();
      presetn = 1'b0;

@@ -248,7 +248,16 @@
  FILE_LIMIT = 3_000_000
  
  # Radar and approach figures behind the programmed parameters
-@@ -1097,6 +1099,115 @@
+@@ -972,6 +974,8 @@
+     case.add("A", 1, 0x08)
+     case.dwell(scene, 21, pulses)
+     case.dwell(scene, 22, pulses)
++    case.comment("the pass of beam 22 ends at that rate too")
++    case.settle()
+     case.add("A", 0, 0)
+     return case.finish()
+ 
+@@ -1097,6 +1101,115 @@
      return case.finish()
  
  
@@ -364,7 +373,7 @@
  CASES = {
      "workload": (workload, "sustained traffic, 24 adjacent beams, hazards and alerts"),
      "fullscale": (fullscale, "full-scale and corner samples through the derotator (DR-1), "
-@@ -1113,6 +1224,14 @@
+@@ -1113,6 +1226,14 @@
      "scan_reversal": (scan_reversal, "beams 27 to 30, then back to 26 (DR-4)"),
      "invalid_gates": (invalid_gates, "gates failing validation beside a strong gradient"),
      "random": (random_case, "seeded mix of the above with random gaps"),
@@ -379,7 +388,7 @@
  }
  
  
-@@ -1187,8 +1306,9 @@
+@@ -1187,8 +1308,9 @@
              print(f"{name}: file larger than {FILE_LIMIT} bytes", file=sys.stderr)
              failed = True
      print(f"total estimated cycles {total}")
