@@ -23,13 +23,19 @@ ECO_PREFIX = eco_
 ECO_SITE_CAP = 40
 
 # Detailed route
-# Wires farther than ECO_ROUTE_WINDOW (um) from the new cells and the frozen
-# pins whose nets changed are held, so that the router moves no wire away
-# from the change. Without it the router moved about 500 sound nets, and
-# about 360 with a window around every cell of a rerouted net. A frozen net
-# that only gains pins keeps its wires (ECO_KEEP_WIRES = 1).
+# Every sound wire is held as fixed metal except within ECO_ROUTE_WINDOW (um)
+# of a frozen pin whose net changed, so that the router moves no wire that it
+# does not have to. Where held wires shut a new pin in, the router names the
+# pin or leaves a marker: held wires within ECO_MARKER_WINDOW (um) of it are
+# let go and the route runs again, up to ECO_ROUTE_ROUNDS rounds. Freeing
+# every wire near a new cell up front (ECO_FREE_AT_NEW_CELLS = 1) moved 190
+# sound nets, and letting go only at named pins and markers moved 132. A
+# frozen net that only gains pins keeps its wires (ECO_KEEP_WIRES = 1).
 ECO_ROUTE_WINDOW = 0
-ECO_KEEP_WIRES ?= 1
+ECO_FREE_AT_NEW_CELLS = 0
+ECO_ROUTE_ROUNDS = 12
+ECO_MARKER_WINDOW = 1
+ECO_KEEP_WIRES = 1
 
 # Clock
 # The raise strobe comes from the sample inputs through the tracker within
@@ -109,8 +115,9 @@ eco_1_patch_env = ECO_PATCH=$(ECO_CONES) ECO_SITE_CAP=$(ECO_SITE_CAP) ECO_KEEP_W
 eco_1_patch_settings = $(ECO_SITE_CAP) $(ECO_KEEP_WIRES)
 eco_2_route_input = $(ECO_LAYOUT_DIR)/eco_1_patch.odb
 eco_2_route_extra = $(ECO_REPORT_DIR)/eco_pins.txt $(ECO_REPORT_DIR)/eco_kept_nets.txt
-eco_2_route_env = ECO_PREFIX=$(ECO_PREFIX) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW)
-eco_2_route_settings = $(ECO_ROUTE_WINDOW)
+eco_2_route_env = ECO_PREFIX=$(ECO_PREFIX) ECO_ROUTE_WINDOW=$(ECO_ROUTE_WINDOW) ECO_FREE_AT_NEW_CELLS=$(ECO_FREE_AT_NEW_CELLS) \
+    ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_MARKER_WINDOW=$(ECO_MARKER_WINDOW)
+eco_2_route_settings = $(ECO_ROUTE_WINDOW) $(ECO_FREE_AT_NEW_CELLS) $(ECO_ROUTE_ROUNDS) $(ECO_MARKER_WINDOW)
 # Touched endpoints are the new and changed registers' inputs, the scan link
 # and the flops of the leaves that took new registers.
 eco_3_hold_input = $(ECO_LAYOUT_DIR)/eco_2_route.odb

@@ -71,7 +71,8 @@ proc listed {file pattern} {
     return $names
 }
 set new_cells 0
-foreach name [listed [file join $report_dir eco_cells.txt] {^added (\S+) }] {
+set cell_windows [expr {[env_setting ECO_FREE_AT_NEW_CELLS] ? [listed [file join $report_dir eco_cells.txt] {^added (\S+) }] : {}}]
+foreach name $cell_windows {
     set inst [[block] findInst $name]
     if {$inst ne "NULL"} {
         open_window [$inst getBBox]
@@ -147,13 +148,122 @@ foreach net [[block] getNets] {
 }
 puts "eco_route: $open_nets nets to route, [llength $held] nets held"
 
-# Where the held wires shut a pin in, they are let go and the route runs again.
-if {[catch {route} message]} {
-    puts "eco_route: route with held wires failed ($message), every wire let go"
-    foreach net $held {
-        $net setWireType ROUTED
+# Router markers and the nets they name
+proc markers {} {
+    set handle [open [file join $::report_dir eco_drc.rpt]]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all -line {^\s*violation type:} $text]
+    set nets {}
+    set boxes {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                regsub {^net:} $source {} source
+                lappend nets $source
+            }
+        } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        }
     }
-    set held {}
+    return [list $count [lsort -unique $nets] $boxes]
+}
+
+# Held nets that a marker names, or whose wires come within ECO_MARKER_WINDOW
+# of one, are let go for the next round.
+proc release_at_markers {nets boxes} {
+    set grow [dbu [env_setting ECO_MARKER_WINDOW]]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set released 0
+    set kept_held {}
+    foreach net $::held {
+        set free [expr {[$net getName] in $nets}]
+        if {!$free} {
+            set wire_box [[$net getWire] getBBox]
+            foreach box $boxes {
+                lassign $box x0 y0 x1 y1
+                if {[$wire_box xMin] > $x1 + $grow || [$wire_box xMax] < $x0 - $grow
+                    || [$wire_box yMin] > $y1 + $grow || [$wire_box yMax] < $y0 - $grow} {
+                    continue
+                }
+                $shapes begin [$net getWire]
+                while {[$shapes next $shape]} {
+                    set near [$shape getBox]
+                    if {[$near xMin] <= $x1 + $grow && [$near xMax] >= $x0 - $grow
+                        && [$near yMin] <= $y1 + $grow && [$near yMax] >= $y0 - $grow} {
+                        set free 1
+                        break
+                    }
+                }
+                if {$free} {
+                    break
+                }
+            }
+        }
+        if {$free} {
+            $net setWireType ROUTED
+            incr released
+        } else {
+            lappend kept_held $net
+        }
+    }
+    set ::held $kept_held
+    return $released
+}
+
+# Where the held wires shut a pin in, the router stops before routing and
+# names some of those pins, or it leaves markers. The held nets near the
+# named pins or at the markers are let go and the route runs again, for up
+# to ECO_ROUTE_ROUNDS rounds each. If the router still stops, every wire is
+# let go.
+proc pin_boxes {log} {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set boxes {}
+    foreach {- key} [regexp -all -inline -line {No access point for (\S+) \(} $text] {
+        set cut [string last / $key]
+        set inst [[block] findInst [string range $key 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $key [expr {$cut + 1}] end]]
+        if {$iterm ne "NULL"} {
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+set route_log [file join $report_dir eco_route_access.log]
+for {set round 0} {1} {incr round} {
+    log_begin $route_log
+    set failed [catch {route} message]
+    log_end
+    if {!$failed} {
+        break
+    }
+    set boxes [pin_boxes $route_log]
+    if {$round >= [env_setting ECO_ROUTE_ROUNDS] || ![llength $boxes]} {
+        puts "eco_route: route with held wires failed ($message), every wire let go"
+        foreach net $held {
+            $net setWireType ROUTED
+        }
+        set held {}
+        route
+        break
+    }
+    set released [release_at_markers {} $boxes]
+    puts "eco_route: access round [expr {$round + 1}], [llength $boxes] pins without access, $released held nets let go"
+}
+for {set round 1} {$round <= [env_setting ECO_ROUTE_ROUNDS]} {incr round} {
+    lassign [markers] count nets boxes
+    if {!$count} {
+        break
+    }
+    set released [release_at_markers $nets $boxes]
+    puts "eco_route: round $round, $count router markers, $released held nets let go"
     route
 }
 set antennas [check_antennas -report_file [file join $report_dir eco_antenna.rpt]]
