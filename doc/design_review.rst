@@ -321,7 +321,7 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
      - the fourth ECO layout: moved-net classes before and after
        (run record Release 1.1 ECO), and ``nets_rerouted`` in the ECO
        configuration's goals
-     - missed: 662 rerouted against 520 after the fourth layout, 190
+     - missed: 607 rerouted against 520 after the fifth layout, 132
        sound nets moved against 357 (signoff/pending)
    * - RN-2
      - 285 of the 300 added cells are used. Moved cones lengthen nets
@@ -338,7 +338,7 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
        the new paths, port skew, hold at ff) and ``cells_added`` in the
        goals
      - passes: 294 cells added of 300, no delay cell needed, setup of the
-       new paths +0.408 ns; hold at ff +0.145 ns stays a listed weakness
+       new paths +0.328 ns; hold at ff +0.143 ns stays a listed weakness
    * - DV-1
      - The design description has no parameter key and the bench overrides
        no parameter, so bench, coverage, mutants and the ``rtl`` check

@@ -128,8 +128,8 @@ unread outputs), although none of the moved nets was freed by those alone.
 The largest class, met1 over the new cells' pins, is what the new cells'
 sites cost; the fix goes there first.
 
-Fourth attempt
-~~~~~~~~~~~~~~
+Fourth and fifth attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fourth layout goes at the three largest classes in one run:
 
@@ -154,9 +154,24 @@ cells (window of 0.5 um: 305 sound nets moved; window 0: 290) and, with
 only the cells' pin shapes kept clear of met1, for 140 (262 moved). The
 pin-shape rule at 40 um lost 0.3 ns more setup in the layout tool's timer
 than the whole-cell rule, so the whole-cell rule at 40 um was kept. The hold stage also changed
-(see Hold below). Figures from ``make eco-layout`` at the commit that
-landed these changes and a sign-off run of its ``frozen``, ``goals``,
-``lvs``, ``slack`` and ``clocks`` groups on it:
+(see Hold below).
+
+The fourth layout still freed every sound net that touched a new cell's box
+before routing, and nearly every freed net moved. The fifth layout (commit
+805d387) holds every sound wire, but within 0 um of the ten changed frozen
+pins, and lets the router say which wires are in the way. Where held
+wires shut a new pin in, the router stops before routing and names up to 21
+such pins; the held wires within 1 um of them are let go, and the route
+starts again (three rounds, 57 pins, 314 nets let go). Then the held wires
+within 1 um of the router's markers are let go, once (5 markers, 18 nets).
+Only 132 sound nets moved. A 0.3 um window let fewer go (214) but moved as
+many and lost 0.09 ns more setup, and letting cells with 2 ns of setup
+slack go up to 120 um for a clear site gained 15 nets but lost 0.2 ns of
+setup and used 297 of the 300 cells, so neither was kept.
+
+Figures from ``make eco-layout`` at commits 4523562 (fourth) and 805d387
+(fifth), each with a sign-off run of the ``frozen``, ``goals``, ``lvs``,
+``slack`` and ``clocks`` groups on it:
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -164,50 +179,64 @@ landed these changes and a sign-off run of its ``frozen``, ``goals``,
    * - Figure
      - Release run of 852f561
      - Fourth attempt
+     - Fifth attempt
    * - cells added (at most 300)
      - 285 (52 repair, 1 hold delay)
      - 294 (64 repair, no hold delay)
+     - 294 (64 repair, no hold delay)
    * - cells removed, moved
+     - 28, 0
      - 28, 0
      - 28, 0
    * - nets rerouted, sign-off (at most 520)
      - 824
      - 662
+     - 607
    * - nets rerouted, own count
      - 801 (285 new, 516 frozen)
      - 642 (294 new, 348 frozen)
+     - 584 (294 new, 290 frozen)
    * - sound nets moved: site met1, site li1, pin access, track, other
      - 357: 222, 3, 51, 65, 16
      - 190: 118, 0, 19, 39, 14
+     - 132: 98, 0, 11, 15, 8
    * - setup func ss / tt / ff (ns)
      - +0.536 / +3.707 / +4.999
      - +0.408 / +3.670 / +4.982
+     - +0.328 / +3.642 / +4.969
    * - setup shift ss / tt / ff (ns)
      - +21.452 / +22.933 / +23.514
      - +21.444 / +22.929 / +23.512
+     - +21.443 / +22.928 / +23.511
    * - hold func ss / tt / ff (ns)
      - +0.532 / +0.253 / +0.147
      - +0.530 / +0.258 / +0.145
+     - +0.518 / +0.252 / +0.143
    * - hold shift ss / tt / ff (ns)
      - +0.532 / +0.253 / +0.147
      - +0.530 / +0.258 / +0.145
+     - +0.518 / +0.252 / +0.143
    * - port skew, clock slew
      - 0.228 ns, 121.7 ps
      - 0.228 ns, 121.7 ps
+     - 0.220 ns, 121.7 ps
    * - worst touched leaf, clock-pin slew at tt
      - 0.115 ns
      - 0.114 ns
+     - 0.116 ns
 
-The target is missed again, at 662. The floor is the 294 new nets and the
-158 re-pinned ones (452), so 68 moved sound nets at most would pass it. The
-largest class is still met1 over new cells, from the 89 cells that found no
-clear site within the cap. A wider cap finds
-more clear sites but lengthens the new paths: the worst new path,
-``u_ffactor.beam_q[4]`` to ``u_registers.raised[5]``, fell from +0.536 to
-+0.408 ns at ss with the cap at 40 um. This is what limits the target now.
-What is left to try is placing the cells that find no clear site where the
-fewest sound nets cross them, and keeping new wires off the frozen clock
-nets (see Hold).
+The fifth layout is kept. The target is missed again, at 607 by the
+sign-off (584 by the ECO's own count, which does not count about 20 nets
+that the sign-off does). The floor is the 294 new nets and the 158
+re-pinned ones (452), so at most about 48 moved sound nets would pass it.
+The largest class is still met1 over new cells, at the pins of the 89 cells
+that found no clear site within the cap. A wider cap finds more clear sites
+but lengthens the new paths, and holding more wires makes the new wires go
+round them: the worst new path, ``u_ffactor.beam_q[4]`` to
+``u_registers.raised[5]``, fell from +0.536 ns at ss in the release run to
++0.408 in the fourth layout and +0.328 in the fifth. That trade is what
+limits the target now. Placing the cells that find no clear site where the
+fewest held wires cross their pins is the next step.
 
 Hold
 ~~~~
@@ -221,7 +250,8 @@ net with 9.8 fF of coupling. The branch's delay rose 2.8 ps, so the capture
 edge came 5.6 ps later and the launch edge 1.7 ps later. In the fourth
 attempt ``net5501`` keeps its wires, but its new branch, the new net
 ``eco_net7799`` and the moved ``net5502`` run there instead (3.0, 4.7 and
-5.0 fF of coupling, 65.9 fF in all), and the path stands at +0.147 ns.
+5.0 fF of coupling, 65.9 fF in all), and the path stands at +0.147 ns
+in both the fourth and fifth layouts.
 
 The hold stage now counts, before it gives any delay cell, the register
 inputs below the flow's 0.15 ns margin on the routed change in the layout
@@ -236,8 +266,9 @@ below (``u_clutter_predictor.tilt_cos_q1[9]`` SCD at +0.145, and two at
 stay listed (build/eco/reports/eco_hold_endpoints.txt). The touched
 ``u_dwell_end.n2_r0[14]``, which took a delay cell in the release run at
 +0.138 ns, read +0.156 ns in the layout tool's timer this time and got
-none; the sign-off reads it at +0.145 ns at ff, the worst hold of the
-layout, above its limit of 0.
+none; the sign-off reads it at +0.145 ns at ff in the fourth layout and
++0.143 ns in the fifth, the worst hold of the layout, above its limit of 0.
+The layout tool's timer reads this path 13 ps better than the sign-off.
 
 Clock leaves
 ------------
