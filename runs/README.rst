@@ -227,3 +227,23 @@ first column.
      - n/a
      - n/a
      - 29 of 30 and 19 of 20 caught (second draw)
+   * - `ECO fourth layout <eco_1_1.rst>`_ (clear sites, narrow windows,
+       kept wires; sign-off groups frozen, goals, lvs, slack, clocks)
+     - 4523562
+     - ECO routed, filled, GDS
+     - +0.408
+     - 0
+     - +0.145
+     - 0
+     - LVS clean; 662 nets rerouted
+     - 294 added, 28 removed, 0 moved
+   * - `ECO fifth layout <eco_1_1.rst>`_ (every sound wire held, let go
+       only at shut-in pins and markers; same groups)
+     - 805d387
+     - ECO routed, filled, GDS
+     - +0.328
+     - 0
+     - +0.143
+     - 0
+     - LVS clean; 607 nets rerouted
+     - 294 added, 28 removed, 0 moved
