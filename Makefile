@@ -24,7 +24,7 @@ FLOW_SDC = constraints/func.sdc
 
 export BUILD NOTCH_TAPS DESIGN THREADS SYNTH_THREADS
 export TECH_LEF CELL_LEF SLOW_LIB RC_FILE TRACKS_FILE SITE SRAM_LIBS SRAM_LEFS DONT_USE
-export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_STRIP MACRO_GAP MACRO_HALO SRAM_PIN_GRID SRAM_PIN_OFFSET
+export CORE_WIDTH CORE_HEIGHT CORE_MARGIN NINE_MACRO_ROWS MACRO_STRIP MACRO_GAP MACRO_HALO SRAM_PIN_GRID SRAM_PIN_OFFSET
 export CORRIDOR_CLEARANCE CORRIDOR_HEIGHT BUS_STAGE_WIDTH PIN_PITCH BUS_STAGE_A_CELLS BUS_STAGE_B_CELLS
 export RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH TAP_CELL TAP_DISTANCE
 export SCAN_CHAINS SCAN_BALANCE LOCKUP_CELL PLACE_DENSITY TIE_PADDING
@@ -117,6 +117,10 @@ LAYOUT_SETTINGS = $(NOTCH_TAPS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MA
     $(BUS_STAGE_WIDTH) $(PIN_PITCH) $(BUS_STAGE_A_CELLS) $(BUS_STAGE_B_CELLS) $(RAIL_WIDTH) $(STRAP4_WIDTH) $(STRAP4_PITCH) $(STRAP5_WIDTH) \
     $(STRAP5_PITCH) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_CHAINS) $(SCAN_BALANCE) $(LOCKUP_CELL) \
     $(PLACE_DENSITY) $(TIE_PADDING) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(DONT_USE) $(LAYOUT_VERSION)
+# Only the nine-macro floorplan reads the row assignment
+ifeq ($(NOTCH_TAPS),4)
+LAYOUT_SETTINGS += $(NINE_MACRO_ROWS)
+endif
 
 define layout_stage
 $(eval $(call stamp,$(1),$($(1)_input) $($(1)_script) flow/setup.tcl $(FLOW_SDC) $(SRAM_LIBS) $(SRAM_LEFS),$(LAYOUT_SETTINGS)))
@@ -166,15 +170,20 @@ check-floorplan:
 -include proofs.mk
 -include density.mk
 -include eco.mk
+-include taps4.mk
 
-# The hand-off set of release 1.1 beside that of 1.0, from the first make
+# The hand-off sets of releases 1.1 and 2.0 beside that of 1.0, from the
+# first make
 ifndef LAYOUT_FROZEN
-views: eco-views
+ifndef DERIVATIVE
+views: eco-views taps4-views
+endif
 endif
 
 # Sign-off: the whole layout and its views from the committed sources, then
-# the sign-off command and the project's own checks, for release 1.0 and then
-# for release 1.1, the ECO on the 1.0 layout. The configurations name files
+# the sign-off command and the project's own checks, for release 1.0, for
+# release 1.1, the ECO on the 1.0 layout, and for release 2.0, the four-tap
+# derivative. The configurations name files
 # under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
 # Every part runs, and the target fails if any did.
@@ -198,10 +207,11 @@ done
 endef
 
 .PHONY: signoff
-signoff: layout views eco-layout eco-views
+signoff: layout views eco-layout eco-views taps4-layout taps4-views
 	@failed=0; \
 	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
+	$(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
 	exit $$failed
 
 clean:

@@ -31,12 +31,13 @@ THREADS ?= 8
 SYNTH_THREADS ?= 4
 
 # Floorplan
-# The core is a 3:2 rectangle sized at RTL freeze for 46% starting
-# utilization: SRAMs, cells after the scan swap, and taps at about 1% of the
-# core. For NOTCH_TAPS = 4, 1.81 mm2 of SRAM and 0.67 mm2 of cells need
-# 2.48 / (0.46 - 0.01) = 5.52 mm2.
+# The core is a 3:2 rectangle sized for 46% starting utilization: SRAMs,
+# cells after the scan swap, and taps at about 1% of the core. The three-tap
+# size was fixed at RTL freeze. For NOTCH_TAPS = 4 the derivative's netlist
+# has 1.810 mm2 of SRAM and 0.658 mm2 of cells after the scan swap, and taps
+# take 1.07% of the core, so 2.468 / (0.46 - 0.0107) = 5.493 mm2.
 CORE_SIZE_3 = 2752 1835
-CORE_SIZE_4 = 2877 1918
+CORE_SIZE_4 = 2871 1914
 CORE_SIZE_5 = 2997 1998
 CORE_WIDTH ?= $(word 1,$(CORE_SIZE_$(NOTCH_TAPS)))
 CORE_HEIGHT ?= $(word 2,$(CORE_SIZE_$(NOTCH_TAPS)))
@@ -44,6 +45,9 @@ CORE_MARGIN = 10
 MACRO_STRIP = 40
 MACRO_GAP = 60
 MACRO_HALO = 10
+# Rows of nine SRAMs: traffic (u_prfa south, u_pp_r0 north) or as_eight
+# (the rows of the eight-macro floorplan, u_pp_r0 south, u_prfa north)
+NINE_MACRO_ROWS ?= traffic
 SRAM_PIN_GRID = 6.9
 SRAM_PIN_OFFSET = 0.8
 CORRIDOR_CLEARANCE = 60

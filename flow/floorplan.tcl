@@ -53,7 +53,22 @@ if {[dict size $memories] != [llength $history] + 6} {
 # Up to nine SRAMs stand in two rows with u_vmap upright at the east end of
 # the north row. Ten do not fit: u_pp_r0 then moves north and u_vmap turns
 # R90 into the north-east corner.
-if {[dict size $memories] <= 9} {
+# Nine (four taps) are assigned by traffic unless NINE_MACRO_ROWS asks for
+# the rows of eight. The notch then reads its four memories along the south
+# row, and the pulse-pair read-modify-write of three memories per gate stays
+# within the north row. u_prfa, which the dwell-end pass reads once per
+# gate, takes the east end of the south row.
+if {[dict size $memories] == 9} {
+    set nine_rows [env_setting NINE_MACRO_ROWS]
+    if {$nine_rows ni {traffic as_eight}} {
+        error "floorplan: NINE_MACRO_ROWS is $nine_rows, not traffic or as_eight"
+    }
+}
+if {[dict size $memories] == 9 && $nine_rows eq "traffic"} {
+    set south_row [concat $history u_prev u_prfa]
+    set north_row {u_pp_r0 u_pp_r1re u_pp_r1im u_vmap}
+    set corner_macro ""
+} elseif {[dict size $memories] <= 9} {
     set south_row [concat $history u_prev u_pp_r0]
     set north_row {u_pp_r1re u_pp_r1im u_prfa u_vmap}
     set corner_macro ""
