@@ -19,26 +19,30 @@ TAPS4_MAKE = env -u CORE_WIDTH -u CORE_HEIGHT $(MAKE) --no-print-directory BUILD
 
 # Patched copy
 # The patches of eco/ go first, so that the derivative carries the function
-# of release 1.1. The bench cases are generated again by the patched model
-# at four taps.
-$(eval $(call stamp,taps4_src,$(ECO_COPIED_FILES) $(TAPS4_PATCHES) scripts/eco_design.py,4))
+# of release 1.1.
+$(eval $(call stamp,taps4_src,$(ECO_COPIED_FILES) $(TAPS4_PATCHES),4))
 $(TAPS4_SRC)/.patched: $(STAMP_DIR)/taps4_src.sha
-	@mkdir -p $(LOG_DIR)
 	rm -rf $(TAPS4_SRC)
 	mkdir -p $(TAPS4_SRC)
 	cp -r $(ECO_COPIED) $(TAPS4_SRC)/
 	for patch in $(TAPS4_PATCHES); do \
 	    patch -d $(TAPS4_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
+	touch $@
+
+# Bench cases, generated again by the patched model at four taps. The
+# layout needs only the RTL, so it does not wait for them.
+$(TAPS4_SRC)/.cases: $(TAPS4_SRC)/.patched
+	@mkdir -p $(LOG_DIR)
 	python3 $(TAPS4_SRC)/model/gen_cases.py --taps 4 --out $(TAPS4_SRC)/tests/cases > $(LOG_DIR)/taps4_cases.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/taps4_cases.log; exit 1; }
 	touch $@
 
-$(TAPS4_DESIGN): $(TAPS4_SRC)/.patched
+$(TAPS4_DESIGN): $(TAPS4_SRC)/.cases scripts/eco_design.py
 	python3 scripts/eco_design.py --source $(TAPS4_SRC)/design.json --root $(TAPS4_SRC) --output $@
 
 # Flow and own checks, each as its 1.0 target in the second make
-TAPS4_STEPS = synth floorplan place ci-flow layout views
+TAPS4_STEPS = synth floorplan place risk-paths-placed ci-flow layout views
 TAPS4_SECOND_MAKE_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim density start-check clock-insertion lef-pins
 TAPS4_OWN_CHECKS = $(TAPS4_SECOND_MAKE_CHECKS:%=taps4-%) taps4-check-floorplan
 TAPS4_OWN_CHECKS_AFTER = taps4-handoff-timing taps4-handoff-timing-faults taps4-risk-paths
@@ -46,11 +50,16 @@ TAPS4_OWN_CHECKS_AFTER = taps4-handoff-timing taps4-handoff-timing-faults taps4-
 TAPS4_SIGNOFF_OUT = $(TAPS4_DIR)/signoff/$(DESIGN)
 TAPS4_SIGNOFF_LOG = $(TAPS4_DIR)/signoff/$(DESIGN)_4tap.log
 
-TAPS4_TARGETS = $(TAPS4_STEPS:%=taps4-%) $(TAPS4_SECOND_MAKE_CHECKS:%=taps4-%) $(TAPS4_OWN_CHECKS_AFTER)
+TAPS4_FLOW = $(TAPS4_STEPS:%=taps4-%)
+TAPS4_TARGETS = $(TAPS4_SECOND_MAKE_CHECKS:%=taps4-%) $(TAPS4_OWN_CHECKS_AFTER)
 
-.PHONY: taps4-src taps4-check-floorplan $(TAPS4_TARGETS)
+.PHONY: taps4-rtl taps4-src taps4-check-floorplan $(TAPS4_FLOW) $(TAPS4_TARGETS)
 
+taps4-rtl: $(TAPS4_SRC)/.patched
 taps4-src: $(TAPS4_DESIGN)
+
+$(TAPS4_FLOW): taps4-%: taps4-rtl
+	+$(TAPS4_MAKE) $*
 
 $(TAPS4_TARGETS): taps4-%: taps4-src
 	+$(TAPS4_MAKE) $*
