@@ -1,6 +1,6 @@
 # Reports on the final layout: risk paths, clock insertion delay, pins
 
-.PHONY: risk-paths risk-paths-faults clock-insertion lef-pins lef-pins-faults
+.PHONY: risk-paths risk-paths-faults risk-paths-placed clock-insertion lef-pins lef-pins-faults
 
 # SRAM and reflectivity bus paths at ss, with the sign-off's worst setup
 # slack as the reference that this session must reproduce. They read the
@@ -36,6 +36,16 @@ risk-paths-faults: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_SPEF) $(SRAM_LIBS) $(
 	python3 scripts/expect_fail.py --name "risk paths, no sign-off figure" --log $(RISK_FAULT_DIR)/reference.log \
 	    --expect 'no setup_slack_ns' -- env $(risk_env) RISK_SIGNOFF_CSV=$(RISK_FAULT_DIR)/signoff.csv \
 	    RISK_REPORT=$(RISK_FAULT_DIR)/reference.txt $(HANDOFF_OPENROAD) scripts/risk_paths.tcl
+
+# The same groups on the placed layout, with the pulse-pair memories apart,
+# to compare floorplans before the clock tree
+$(eval $(call stamp,risk_placed,$(LAYOUT_DIR)/3_4_detail_place.odb flow/report_risk_placed.tcl flow/setup.tcl $(FLOW_SDC),$(LAYOUT_SETTINGS)))
+$(REPORT_DIR)/risk_placed.txt: $(STAMP_DIR)/risk_placed.sha
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	STAGE=risk_placed STAGE_INPUT=$(LAYOUT_DIR)/3_4_detail_place.odb $(LAYOUT_RUN) flow/report_risk_placed.tcl \
+	    2>&1 | tee $(LOG_DIR)/risk_placed.log; test $${PIPESTATUS[0]} -eq 0
+
+risk-paths-placed: $(REPORT_DIR)/risk_placed.txt
 
 # Clock insertion delay at each corner, each in a session of its own
 INSERTION_CORNERS = ss tt ff

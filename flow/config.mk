@@ -47,7 +47,7 @@ MACRO_GAP = 60
 MACRO_HALO = 10
 # Rows of nine SRAMs: traffic (u_prfa south, u_pp_r0 north) or as_eight
 # (the rows of the eight-macro floorplan, u_pp_r0 south, u_prfa north)
-NINE_MACRO_ROWS ?= traffic
+NINE_MACRO_ROWS ?= as_eight
 SRAM_PIN_GRID = 6.9
 SRAM_PIN_OFFSET = 0.8
 CORRIDOR_CLEARANCE = 60
