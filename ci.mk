@@ -17,11 +17,18 @@ SIGNOFF_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(C
 SIGNOFF_ECO_CONFIG = signoff/crocoite_pws_eco.toml
 SIGNOFF_ECO_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG) -D eco=$(ECO_DIR) -j $(CI_CORES)
 
+# Release 2.0: the four-tap derivative's sources and its flow through the
+# stitched scan chains, in the second make in its own folder
+SIGNOFF_4TAP_CONFIG = signoff/crocoite_pws_4tap.toml
+SIGNOFF_4TAP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_4TAP_CONFIG) -D deriv=$(TAPS4_DIR) -j $(CI_CORES)
+
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
+EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 
-CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan
+CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan \
+    ci-signoff-4tap ci-flow-4tap ci-early-4tap
 
-.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early
+.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap ci-early-4tap
 
 # Every step runs, even after a failure, and the run fails if any step did.
 # build/ci/steps.tsv keeps each step's result and wall time.
@@ -61,6 +68,16 @@ ci-signoff-eco: eco-src
 
 ci-early:
 	$(SIGNOFF_RUN) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+
+ci-signoff-4tap: taps4-src
+	$(SIGNOFF_4TAP_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_4tap
+
+# Synthesis through the stitched scan chains, the flow checks and the
+# floorplan check, as ci-flow does for 1.0
+ci-flow-4tap: taps4-ci-flow
+
+ci-early-4tap: ci-flow-4tap
+	$(SIGNOFF_4TAP_RUN) --early $(EARLY_4TAP_DEF) --out $(BUILD)/signoff/early_4tap
 
 # Netlist of the stitched layout, for the equivalence check
 $(LAYOUT_DIR)/3_2_scan_stitch.v: $(LAYOUT_DIR)/3_2_scan_stitch.odb
