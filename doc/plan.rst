@@ -750,64 +750,80 @@ memory's row holds its macro, the read-data register and the select gates
 beside it. The script fails on any line it cannot read and on any cell that
 feeds nothing.
 
-.. list-table:: Synthesized cells by unit, frozen netlist
+The column at four taps comes from the same script on the netlist of the
+four-tap derivative of release 2.0 (``build/4tap/synth/netlist.v``, commit
+700d71a), which also carries the function of release 1.1. Its other figures
+are 12,477 flops, 86 clock gates, 9 SRAMs and 326 buffers and ties (see
+`Release 2.0: the four-tap derivative`_).
+
+.. list-table:: Synthesized cells by unit, frozen netlist and four taps
    :header-rows: 1
 
    * - Unit
      - Cells
+     - Cells at four taps
      - Flops
      - Clock gates
      - SRAMs
      - Buffers and ties
    * - ``u_dwell_end``
      - 11,724
+     - 11,805
      - 2,841
      - 0
      - 0
      - 57
    * - ``u_clutter_predictor``
      - 6,783
+     - 6,791
      - 1,567
      - 0
      - 0
      - 9
    * - ``u_registers``
      - 6,632
+     - 6,864
      - 2,236
      - 82
      - 0
      - 80
    * - ``u_ffactor``
      - 6,529
+     - 6,555
      - 1,293
      - 0
      - 0
      - 41
    * - ``u_cordic_rotate``
      - 6,244
+     - 6,219
      - 1,678
      - 0
      - 0
      - 33
    * - ``u_notch_filter``
      - 5,681
+     - 7,405
      - 940
      - 0
      - 0
      - 12
    * - ``u_pulse_pair``
      - 5,490
+     - 5,584
      - 769
      - 0
      - 0
      - 24
    * - ``u_alert_out``
      - 664
+     - 653
      - 135
      - 0
      - 0
      - 7
    * - ``u_stream_in``
+     - 414
      - 414
      - 129
      - 0
@@ -815,23 +831,27 @@ feeds nothing.
      - 2
    * - ``u_refl_pipe``
      - 276
+     - 276
      - 274
      - 2
      - 0
      - 0
    * - ``u_apb_bridge``
      - 188
+     - 185
      - 87
      - 0
      - 0
      - 4
    * - ``u_alert_tracker``
      - 147
+     - 110
      - 32
      - 0
      - 0
      - 0
    * - ``u_vmap``
+     - 34
      - 34
      - 32
      - 0
@@ -839,11 +859,13 @@ feeds nothing.
      - 0
    * - ``u_prev``
      - 34
+     - 34
      - 32
      - 0
      - 1
      - 0
    * - ``u_pp_r0``
+     - 33
      - 33
      - 32
      - 0
@@ -851,11 +873,20 @@ feeds nothing.
      - 0
    * - ``u_hist[1].u_mem``
      - 33
+     - 33
      - 32
      - 0
      - 1
      - 0
+   * - ``u_hist[2].u_mem``
+     - none
+     - 33
+     - 0
+     - 0
+     - 0
+     - 0
    * - ``u_hist[0].u_mem``
+     - 33
      - 33
      - 32
      - 0
@@ -864,16 +895,19 @@ feeds nothing.
    * - ``u_pp_r1im``
      - 32
      - 32
+     - 32
      - 0
      - 1
      - 0
    * - ``u_pp_r1re``
      - 32
      - 32
+     - 32
      - 0
      - 1
      - 0
    * - ``u_prfa``
+     - 19
      - 19
      - 17
      - 0
@@ -882,17 +916,20 @@ feeds nothing.
    * - ``u_core_reset``
      - 2
      - 2
+     - 2
      - 0
      - 0
      - 0
    * - top-level glue
      - 97
+     - 136
      - 0
      - 0
      - 0
      - 43
    * - total
      - 51,121
+     - 53,282
      - 12,224
      - 84
      - 8
@@ -964,4 +1001,116 @@ the same locked limits, a table of what must stay frozen against the 1.0
 database (ports, pins and their order, outline, placement and the clock tree)
 with the ECO's own list of changed cells as its exceptions, and its own
 targets on the cells added, removed and moved and the nets rerouted.
+
+Release 2.0: the four-tap derivative
+====================================
+
+Release 2.0 is the configuration that the specification plans: four notch
+taps and nine macros (eight 256x32 and one 512x32), with the function of
+release 1.1. It is a new layout from synthesis to GDS, not an ECO on the
+1.0 layout. Its sources are the copy of release 1.1 (the 1.0 sources with the
+patches of eco/) and one more patch, applied after those, that sets the
+top's ``NOTCH_TAPS`` default to 4. The sign-off elaborates the top with its
+default parameters, so without that patch its bench, coverage, mutants and
+equivalence would see three taps while synthesis builds four. The
+derivative builds in its own folder, ``build/4tap``, with its own design
+description and bench cases, and is signed off against its own locked
+limits. The level, ports, clocks, modes and constraints are those of 1.0.
+
+The 1.0 sources and layout scripts do not change for the derivative. The
+one layout setting that nine macros need, the row assignment, is a branch of
+the floorplan script that only nine macros take.
+
+Size at four taps
+-----------------
+
+The derivative's netlist has 53,282 synthesized cells (53,291 instances with
+the nine SRAMs) and 12,477 flops, 2,161 cells and 253 flops more than the
+frozen netlist. Of the difference, 1,724 cells and 181 flops are in
+``u_notch_filter`` (the fourth tap's two products, its adders and its
+history read), 232 cells and 40 flops in ``u_registers`` (the fourth tap
+word of each set and the RAISED field of release 1.1), 94 cells in
+``u_pulse_pair`` and 81 in ``u_dwell_end``. The table in `Size of the frozen
+design`_ gives every unit. The plan had expected about 53,500 cells.
+
+Outline at four taps
+--------------------
+
+The outline is sized as the three-tap one was: a 3:2 core, long side west
+to east, for 46% starting utilization, with standard cells (after the scan
+swap) plus taps and macros over the core, at the floorplan. The areas are
+taken from the derivative's scan-swap stage (commit 700d71a) and the macro
+LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area
+     - Source
+   * - eight 256x32 macros, 479.78 x 397.5 um each
+     - 1.5257 mm2
+     - macro LEF
+   * - one 512x32 macro, 683.1 x 416.54 um
+     - 0.2845 mm2
+     - macro LEF
+   * - 53,282 standard cells after the scan swap
+     - 0.6581 mm2
+     - scan-swap stage
+   * - 46,863 taps
+     - 0.0586 mm2
+     - scan-swap stage
+   * - total
+     - 2.5270 mm2
+     -
+
+The taps take a share of the core rather than a fixed area: a first
+floorplan on a trial outline of 2876.84 um by 1917.60 um had 47,099 taps
+(0.0589 mm2, 1.07% of the core). The macros and cells need 2.4683 mm2, so
+the core must be ``2.4683 / (0.46 - 0.0107) = 5.493 mm2``, which is 2870.5
+um by 1913.7 um at 3:2. On the site and row grid that becomes 6,241 sites of
+0.46 um and 703 rows of 2.72 um, a core of 2870.86 um by 1912.16 um (5.4895
+mm2, 1.501:1), set as ``CORE_SIZE_4 = 2871 1914`` in the flow settings.
+Utilization then starts at ``2.5270 / 5.4895 = 46.0%``. The die adds the
+same margins as at three taps and is 2891.10 um by 1933.92 um (5.591 mm2).
+
+The outline is not yet a goal of the derivative's locked limits. Release
+2.0 is not released until ``die_area_um2`` stands there as a goal of this
+outline.
+
+Floorplan at four taps
+----------------------
+
+The floorplan keeps the scheme of three taps: two macro rows facing the
+channel, the north-west corner free for the APB pins, the bus corridor
+along the south side of the channel with stage A at the west pins and stage
+B at the east pins, and the logic following the data from west to east.
+
+.. list-table:: Macro rows at four taps
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Row
+     - Macros, west to east
+     - Length
+   * - south
+     - ``u_hist[0]``, ``u_hist[1]``, ``u_hist[2]``, ``u_prev``, ``u_pp_r0``
+     - 5 x 479.78 + 4 x 60 = 2,639 um
+   * - north
+     - ``u_pp_r1re``, ``u_pp_r1im``, ``u_prfa``, ``u_vmap``
+     - 3 x 479.78 + 683.1 + 3 x 60 = 2,302 um
+
+These are the rows that the eight-macro floorplan gives nine macros. We
+first planned rows by traffic instead, with ``u_prfa`` at the east end of the
+south row and the three pulse-pair memories with ``u_vmap`` in the north row,
+so that the notch reads its memories along one row and the pulse-pair
+read-modify-write stays within the other. Both were placed from the same
+netlist, and the risk paths at the slow corner (run record Release 2.0, the
+four-tap derivative) read better with the rows of eight in six of seven
+groups. The worst SRAM read had +4.083 ns against +3.547 ns. With the
+traffic rows it was the read of ``u_prev``, whose y(n-1) feeds the pulse
+pair, and its read register stood 970 um from the macro, drawn across the
+channel towards the pulse-pair logic. The floorplan setting
+``NINE_MACRO_ROWS`` keeps both, and ``as_eight`` is the default.
 
