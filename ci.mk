@@ -76,7 +76,7 @@ ci-signoff-4tap: taps4-src
 # floorplan check, as ci-flow does for 1.0
 ci-flow-4tap: taps4-ci-flow
 
-ci-early-4tap: ci-flow-4tap
+ci-early-4tap: taps4-design ci-flow-4tap
 	$(SIGNOFF_4TAP_RUN) --early $(EARLY_4TAP_DEF) --out $(BUILD)/signoff/early_4tap
 
 # Netlist of the stitched layout, for the equivalence check

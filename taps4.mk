@@ -25,20 +25,23 @@ $(TAPS4_SRC)/.patched: $(STAMP_DIR)/taps4_src.sha
 	rm -rf $(TAPS4_SRC)
 	mkdir -p $(TAPS4_SRC)
 	cp -r $(ECO_COPIED) $(TAPS4_SRC)/
+	rm -f $(TAPS4_SRC)/tests/cases/*.stim $(TAPS4_SRC)/tests/cases/*.exp
 	for patch in $(TAPS4_PATCHES); do \
 	    patch -d $(TAPS4_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
 	touch $@
 
 # Bench cases, generated again by the patched model at four taps. The
-# layout needs only the RTL, so it does not wait for them.
+# three-tap cases of the copy are removed above, so that no bench run can
+# read them. The layout and the early sign-off need only the RTL and the
+# description, so they do not wait for the cases.
 $(TAPS4_SRC)/.cases: $(TAPS4_SRC)/.patched
 	@mkdir -p $(LOG_DIR)
 	python3 $(TAPS4_SRC)/model/gen_cases.py --taps 4 --out $(TAPS4_SRC)/tests/cases > $(LOG_DIR)/taps4_cases.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/taps4_cases.log; exit 1; }
 	touch $@
 
-$(TAPS4_DESIGN): $(TAPS4_SRC)/.cases scripts/eco_design.py
+$(TAPS4_DESIGN): $(TAPS4_SRC)/.patched scripts/eco_design.py
 	python3 scripts/eco_design.py --source $(TAPS4_SRC)/design.json --root $(TAPS4_SRC) --output $@
 
 # Flow and own checks, each as its 1.0 target in the second make
@@ -53,10 +56,11 @@ TAPS4_SIGNOFF_LOG = $(TAPS4_DIR)/signoff/$(DESIGN)_4tap.log
 TAPS4_FLOW = $(TAPS4_STEPS:%=taps4-%)
 TAPS4_TARGETS = $(TAPS4_SECOND_MAKE_CHECKS:%=taps4-%) $(TAPS4_OWN_CHECKS_AFTER)
 
-.PHONY: taps4-rtl taps4-src taps4-check-floorplan $(TAPS4_FLOW) $(TAPS4_TARGETS)
+.PHONY: taps4-rtl taps4-design taps4-src taps4-check-floorplan $(TAPS4_FLOW) $(TAPS4_TARGETS)
 
 taps4-rtl: $(TAPS4_SRC)/.patched
-taps4-src: $(TAPS4_DESIGN)
+taps4-design: $(TAPS4_DESIGN)
+taps4-src: $(TAPS4_DESIGN) $(TAPS4_SRC)/.cases
 
 $(TAPS4_FLOW): taps4-%: taps4-rtl
 	+$(TAPS4_MAKE) $*
@@ -64,6 +68,7 @@ $(TAPS4_FLOW): taps4-%: taps4-rtl
 $(TAPS4_TARGETS): taps4-%: taps4-src
 	+$(TAPS4_MAKE) $*
 
-# The sign-off passes the 1.0 routed DEF on to every check
+# make signoff names the 1.0 routed DEF for every check, so this one names
+# the derivative's own
 taps4-check-floorplan: taps4-src
 	+$(TAPS4_MAKE) check-floorplan PLACED_DEF=$(TAPS4_DIR)/layout/6_final.def
