@@ -1,0 +1,364 @@
+Release 2.0, the four-tap derivative
+====================================
+
+Release 2.0 is ``crocoite_pws`` at ``NOTCH_TAPS`` = 4 with nine SRAMs and
+the function of release 1.1, built as a new layout from synthesis to GDS in
+``build/4tap``. ``make taps4-layout`` and ``make taps4-views`` run the 1.0
+flow in a second make on the patched copy (taps4.mk), and the sign-off
+configuration is signoff/crocoite_pws_4tap.toml. This record covers the
+first pass: synthesis, outline, floorplan, placement, routing to GDS, the
+hand-off set and a first whole sign-off. All layout runs used 8 threads,
+the sign-off 4.
+
+.. image:: taps4_routed_98a5d8e.png
+   :width: 560
+   :alt: the routed four-tap layout, five SRAMs in the south row and four in
+         the north row, the logic in the channel between them
+
+First synthesis
+---------------
+
+The patched copy (the 1.0 sources, the patches of eco/, then
+taps4/taps.patch, which sets the top's default to four taps) synthesized at
+commit 700d71a to 53,282 cells and 9 SRAMs, with 12,477 registers. That is
+2,161 cells and 253 flops more than the frozen netlist, most of them in the
+notch (1,724 cells, 181 flops) and the register file (232 cells, 40 flops).
+Synthesis estimated the layout to meet the 12.5 ns clock with 0.21 ns to
+spare. The cells by unit are in the plan, section Size of the frozen design,
+with a column at four taps.
+
+Outline
+-------
+
+A trial floorplan on the outline that the flow settings held before (2877
+by 1918 um) started at 45.8%, with 47,099 taps (1.07% of the core). Sized
+from the derivative's scan-swap stage as the plan, section Outline at four
+taps, derives it, the core is 2870.86 um by 1912.16 um (5.4895 mm2, 6,241
+sites by 703 rows, 1.501:1) and the die 2891.10 um by 1933.92 um (5.591
+mm2). Utilization starts at 46.0% (53,282 cells, 46,863 taps and nine
+macros, 2.5270 mm2). The floorplan check on the routed layout gives the
+same 46.0%. The outline is not a goal of the locked limits yet, so the
+derivative is not released.
+
+Rows of nine SRAMs
+------------------
+
+Two row assignments were placed from the same netlist and scripts: by
+traffic (``u_prfa`` at the east end of the south row, ``u_pp_r0`` at the
+west end of the north row), as planned, and the rows that the eight-macro
+floorplan gives nine macros (``u_pp_r0`` south, ``u_prfa`` north). The
+table gives ``make risk-paths-placed`` on each detailed placement, at ss in
+the functional mode with ideal clocks and placement parasitics (slack in
+ns, distance from start to end in um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - By traffic (700d71a)
+     - Rows of eight (98a5d8e)
+   * - SRAM read
+     - +3.547, ``u_prev`` read, 971 um
+     - +4.083, ``u_hist[2]`` read, 350 um
+   * - SRAM inputs
+     - +6.641
+     - +7.427
+   * - pulse-pair read
+     - +4.293
+     - +4.342
+   * - pulse-pair write
+     - +8.138
+     - +8.544
+   * - bus in
+     - +5.134
+     - +5.143
+   * - bus across
+     - +8.123
+     - +8.279
+   * - bus out
+     - +3.987
+     - +3.859
+   * - whole block
+     - +0.075 (flow mode)
+     - -0.187 (flow mode)
+
+The risk paths read worse by traffic in six of the seven groups. The worst
+SRAM read was that of ``u_prev``, whose y(n-1) feeds the pulse pair: with
+the pulse-pair memories in the north row, its read register was drawn 971
+um from the macro towards the pulse-pair logic across the channel. The
+traffic rows were better only on the whole block's worst path, which
+belongs to neither: a multiplier stage inside ``u_clutter_predictor``
+(68.7 um from start to end), at -0.187 ns with the rows of eight against
++0.465 ns for that unit by traffic. The unit is on the west side, away from
+both rows, and 16 of the 21 units had their worst path better with the rows
+of eight (``u_pulse_pair`` +0.314 against +0.075 ns). We chose by the risk
+paths and took the rows of eight, so ``NINE_MACRO_ROWS = as_eight`` is the
+default of the flow settings and the traffic rows stay a setting.
+
+.. image:: taps4_floorplan_98a5d8e.png
+   :width: 560
+   :alt: the four-tap floorplan after the scan swap, with the rows of eight
+
+.. image:: taps4_placed_98a5d8e.png
+   :width: 560
+   :alt: the detailed placement with the rows of eight
+
+.. image:: taps4_placed_traffic_700d71a.png
+   :width: 560
+   :alt: the detailed placement with the rows by traffic, u_pp_r0 in the
+         north row and u_prfa in the south row
+
+Placed timing
+-------------
+
+The detailed placement of commit 98a5d8e has 58,163 placed cells (no taps
+or fill) at 46.4%. Its worst setup slack at ss is -0.187 ns (TNS -0.187
+ns, one endpoint), within 5% of the period (-0.625 ns), so no layout fix
+was needed before the clock tree. The eight scan chains hold 1,556 to
+1,564 flops (spread 0.5%), with two lockup latches, where 1.0 has four. ::
+
+    placed cells 58163 (area 679733 um2), taps 46863 (58635 um2), macros 9 (1810239 um2)
+    core 2870.86 x 1912.16 um, utilization 46.4%
+    worst setup slack -0.187 ns, total negative slack -0.187 ns
+    u_clutter_predictor          -0.187  u_clutter_predictor.cos_az_q4[17]$_DFF_P_/D
+    u_cordic_rotate               0.048  u_cordic_rotate.y_upper_q[35]$_DFF_P_/D
+    u_dwell_end                   0.277  u_dwell_end.u_mul_k.p[33]$_DFF_P_/D
+
+Routed layout
+-------------
+
+The layout of commit 98a5d8e ran from floorplan to GDS in 3 minutes 43
+seconds. The flow's own figures after each stage (the router's extraction,
+so they read lower than sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ss (ns)
+     - Hold ss (ns)
+     - Hold ff (ns)
+     - Notes
+   * - clock tree, repaired
+     - +0.418
+     - +0.388
+     - +0.148
+     - 1,000 repair and 620 hold buffers
+   * - global route, repaired
+     - +0.320
+     - +0.436
+     - +0.150
+     - overflow of 2 tracks on 2 gcell edges
+   * - detailed route
+     - +0.372
+     - +0.415
+     - +0.108
+     - 0 router markers, 0 antenna violations
+   * - final (after hold repair and fill)
+     - +0.375
+     - +0.510
+     - +0.148
+     - 74 delay cells on pins below 0.15 ns
+
+The clock tree reaches the 12,390 ``clk`` sinks at ss between 4.309 and
+4.631 ns (mean 4.453 ns), with a worst clock-pin slew of 0.192 ns over both
+corners.
+
+1.0 unchanged
+-------------
+
+The floorplan script change for nine macros is a branch that only nine
+macros take, and the new setting joins the layout stamps only at four taps.
+``make -n`` of the 1.0 targets (layout, place, floorplan, the hand-off set,
+every own check, ci-flow and eco-layout) printed the same commands before
+and after the derivative's changes. The 1.0 layout was rebuilt twice after
+them: in ``build/`` the floorplan stage reran and gave a byte-equal
+database, so no later stage ran again, and in an empty folder
+(``make layout BUILD=build/check10``, commit 700d71a, whose layout scripts are those of every later commit here) every stage
+from synthesis to GDS ran. The checksums are equal:
+
+Before (commit 99df982, the seeded build) and after (the empty folder)::
+
+    bfa0bee4d1409646c52a105f7c150a014ae0774ff5792368f0c5d6240f81d1eb  2_1_floorplan.def
+    522f19d6332ff342957dcc7bf560fcac76b41cfdf5e327d2ba2baab322049896  2_3_scan_swap.def
+    65977d838f137eb6c54cf8c4dc36ac512f491c352e040dec0e67e3bbc729419d  6_final.def
+
+Whole sign-off
+--------------
+
+The first whole sign-off of the derivative (``signoff run
+signoff/crocoite_pws_4tap.toml -j 4 --out build/4tap/signoff_trial``, on the
+layout of commit 98a5d8e with the configuration of commit 32b6e09) took 34
+minutes. Every check that judges the design passed, and the run failed only
+on ``record``, because runs/signoff.csv has no row for
+``crocoite_pws_4tap`` yet. ::
+
+    PASS  bench        16 of 16 items passed, 433 s
+    PASS  slack        42 of 42 items passed, 555 s
+    PASS  coverage     5 of 5 items passed, 953 s
+    PASS  ir           2 of 2 items passed, 1198 s
+    PASS  lvs          11 of 11 items passed, 1276 s
+    PASS  clocks       16 of 16 items passed, 1336 s
+    PASS  gatesim      24 of 24 items passed, 1512 s
+    PASS  drc          3 of 3 items passed, 1996 s
+    PASS  rtl          7 of 7 items passed, 2000 s
+    PASS  mutants      2 of 2 items passed, 2016 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL crocoite_pws_4tap (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The goals check has three items only, the bench's pulse cycles and bus
+latency, because the outline goal is not in the locked limits yet.
+
+.. list-table:: Sign-off figures of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - ss
+     - tt
+     - ff
+   * - setup, func (ns)
+     - +0.475
+     - +4.020
+     - +5.038
+   * - hold, func and shift (ns)
+     - +0.516
+     - +0.266
+     - +0.150
+   * - setup, shift (ns)
+     - +20.209
+     - +22.253
+     - +23.067
+   * - clock insertion, clk (ns)
+     - 4.522
+     - 2.545
+     - 1.707
+
+The worst setup path runs from the ``u_vmap`` read register through the
+range difference of ``u_ffactor`` (+0.475 ns), and the worst hold is
++0.150 ns at ff, the repair margin. Port skew is 0.155 ns at ss, the worst
+clock-pin slew 114.9 ps at tt, IR drop 13.5 mV (0.75%) on VDD and 13.4 mV on
+VSS, power 154.3 mW in the workload at tt. The layout has 60,809 placed
+cells (52,956 logic cells by the size check) at 47.1%, 0 DRC and 0 router
+violations. The mutants caught 30 of 30 and 20 of 20, and coverage reached
+100% of lines and branches on the derivative's own configuration.
+
+Own checks
+----------
+
+Each own check ran as its 1.0 target in the derivative's second make
+(``make taps4-CHECK``), those that read the sign-off's reports with
+``SIGNOFF_OUT=build/4tap/signoff_trial``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Seconds
+   * - check-floorplan
+     - pass, 46.0% at the start, chains of 1,556 to 1,564 flops
+     - 19
+   * - lef-pins
+     - pass, 187 west, 172 east, 83 north, 20 south
+     - 3
+   * - clock-insertion
+     - pass, clk 4.367 to 4.691 ns at ss
+     - 201
+   * - density
+     - pass, every layer within the deck's maximum
+     - 60
+   * - scan-sim
+     - pass, 8 chains in all 3 runs
+     - 9
+   * - xcheck
+     - pass, no control output unknown in 3 cases
+     - 2
+   * - equiv-final
+     - pass, the final netlist equal to the patched RTL at four taps
+     - 93
+   * - ihp-timing
+     - pass, 73,078 cells, placed with wires +0.663 ns on clk
+     - 7
+   * - ihp-sim
+     - pass, all 12 runs at gate level
+     - 69
+   * - start-check
+     - fail, see below
+     - 27
+   * - handoff-timing
+     - pass, every mode and corner within 0.1 ps
+     - 86
+   * - handoff-timing-faults
+     - pass, the 20 ps fault is rejected
+     - 23
+   * - risk-paths
+     - pass, SRAM read +4.192 ns (``u_pp_r0``), reproduces +0.4748 ns
+     - 51
+
+The start check runs every bench case with a check bound into
+``dwell_end`` that ``pass_start`` never comes outside IDLE, and then
+expects that check to fire on a copy of ``stream_in`` without the PRF B
+hold. At four taps all twelve runs pass with the check, and the faulty copy
+fails the bench in ``backpressure`` (alert word 767, 20100004 against
+20100007), but through the output compare: the bound check does not fire.
+The check was written for a survivor of the three-tap mutant draw, and at
+four taps the notch fill lasts three pulses, so the missing hold shows
+elsewhere first. It stays in the derivative's own checks as a listed miss.
+
+The lag proof is not among the derivative's checks. It proves mutant 5 of
+the three-tap draw harmless, reads ``notch_filter`` with ``NOTCH_TAPS`` = 3
+and finds the compare by its width at three taps, so at four taps it would
+prove nothing about the derivative. The derivative's own draw caught every
+mutant.
+
+The IHP reference at four taps (the patched RTL with the IHP wrappers) has
+73,078 cells as synthesized and 80,150 placed and repaired. Its setup slack
+at the slow corner is +3.088 ns on ``clk`` without wires and +0.663 ns
+placed with estimated wires, and the recovery paths have +7.444 ns placed.
+
+Bench cases at four taps
+------------------------
+
+The patched model writes every case at four taps, but its generator ends
+with an error, because the twelve runs together take an estimated 544,815
+cycles against its budget of 490,000. The bench itself ran all twelve runs
+at four taps in 16 s in the sign-off, within its limits. For the runs
+above the generator's output was taken as written. The make step that
+generates the cases fails until the generator is within its budget, and so
+does CI's bench step of the derivative.
+
+CI
+--
+
+CI runs three more steps for the derivative. Measured in an empty build
+folder at commit fd4e41b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+     - Result
+   * - ci-signoff-4tap (lock, design, bench)
+     - 16 to the case generator's error, 17 for the sign-off with the
+       cases written
+     - fails on the case budget
+   * - ci-flow-4tap (synthesis to the stitched chains, flow and floorplan
+       checks)
+     - 24
+     - pass
+   * - ci-early-4tap (early sign-off on the stitched layout)
+     - 112
+     - SIGNOFF PARTIAL, 5 checks passed
+
+The three steps add about 170 s to CI.
+
+Open
+----
+
+- ``record``: the derivative has no row in runs/signoff.csv. The release
+  run with ``SIGNOFF_FLAGS=--record`` writes it.
+- The outline goal on ``die_area_um2`` (5,591,156 um2) is not in the locked
+  limits, so the derivative is not released.
+- ``start-check`` fails at four taps, as described above.
+- The case generator is over its cycle budget at four taps.
