@@ -9,8 +9,10 @@ register, including the outcome wherever two requests can meet. The values
 carried in the F-factor words follow the reference model bit for bit, and their
 formats are given in the block plan (section Arithmetic formats).
 
-Throughout, ``T`` stands for the top parameter ``NOTCH_TAPS`` (3 to 5, default
-4), and a cycle is a ``clk`` cycle unless stated otherwise.
+Throughout, ``T`` stands for the top parameter ``NOTCH_TAPS`` (3 to 5), and a
+cycle is a ``clk`` cycle unless stated otherwise. Releases 1.0 and 1.1 are
+built with T = 3 and release 2.0 with T = 4, so ``n_pulses`` starts at 5 in
+the first two and at 6 in release 2.0.
 
 Ports
 =====
