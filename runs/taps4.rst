@@ -127,8 +127,8 @@ was needed before the clock tree. The eight scan chains hold 1,556 to
 Routed layout
 -------------
 
-The layout of commit 98a5d8e ran from floorplan to GDS in 3 minutes 43
-seconds. The flow's own figures after each stage (the router's extraction,
+The layout of commit 98a5d8e took 24 seconds from floorplan to detailed
+placement and 3 minutes 43 seconds from there to GDS. The flow's own figures after each stage (the router's extraction,
 so they read lower than sign-off's):
 
 .. list-table::
@@ -143,7 +143,8 @@ so they read lower than sign-off's):
      - +0.418
      - +0.388
      - +0.148
-     - 1,000 repair and 620 hold buffers
+     - repair inserted 1,000 buffers and removed 863, and added 620 hold
+       buffers
    * - global route, repaired
      - +0.320
      - +0.436
@@ -169,13 +170,22 @@ corners.
 
 The floorplan script change for nine macros is a branch that only nine
 macros take, and the new setting joins the layout stamps only at four taps.
-``make -n`` of the 1.0 targets (layout, place, floorplan, the hand-off set,
-every own check, ci-flow and eco-layout) printed the same commands before
-and after the derivative's changes. The 1.0 layout was rebuilt twice after
+``make -nB`` of the 1.0 and 1.1 targets (layout, place, floorplan, the 1.0
+hand-off set, every 1.0 own check, ci-flow, eco-layout, eco-views and two
+1.1 checks), run in a work tree of commit 99df982 and in this branch on the
+same build folder, printed the same commands. Only ``views``, ``signoff``
+and ``ci`` change, because they take in the derivative. The 1.0 layout was rebuilt twice after
 them: in ``build/`` the floorplan stage reran and gave a byte-equal
 database, so no later stage ran again, and in an empty folder
 (``make layout BUILD=build/check10``, commit 700d71a, whose layout scripts are those of every later commit here) every stage
 from synthesis to GDS ran. The checksums are equal:
+
+``make signoff SIGNOFF_FLAGS="-j 4" THREADS=4`` on this branch (commit 6c91bdb)
+then gave release 1.0 SIGNOFF PASS with ``record`` passing all 18 items
+(setup +0.765 ns, hold +0.150 ns, 57,868 placed cells, as at the release)
+and release 1.1 SIGNOFF OPEN with only the rerouted-net goal open (824) and
+``record`` passing all 18 items (setup +0.536 ns, hold +0.147 ns), and
+every own check of both passed.
 
 Before (commit 99df982, the seeded build) and after (the empty folder)::
 
