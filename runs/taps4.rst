@@ -342,8 +342,9 @@ make signoff
 
 ``make signoff SIGNOFF_FLAGS="-j 4" THREADS=4`` on the seeded build of commit
 6c91bdb signed off the three releases in turn, with their own checks beside
-and after each, in 92 minutes (about 30 for 1.0, 32 for 1.1 and 30 for
-2.0, the rest in the hand-off sets that were stale by date). Release 1.0
+and after each, in 92 minutes: about 12 at the start for hand-off files
+that were stale by date, then 25 for 1.0, 30 for 1.1 and 27 for 2.0, each
+with the checks that read its reports. Release 1.0
 gave SIGNOFF PASS and release 1.1 SIGNOFF OPEN, as at their releases (see
 1.0 unchanged below). Release 2.0 gave the same figures as the first run
 and SIGNOFF FAIL on ``record`` alone. Its own checks passed but for
