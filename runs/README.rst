@@ -247,3 +247,39 @@ first column.
      - 0
      - LVS clean; 607 nets rerouted
      - 294 added, 28 removed, 0 moved
+   * - `release 2.0 <taps4.rst>`_, first synthesis at four taps
+     - 700d71a
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,282 synthesized
+   * - `release 2.0 <taps4.rst>`_, rows by traffic
+     - 700d71a
+     - detailed placement
+     - +0.075
+     - 0
+     - not run
+     - not run
+     - not run
+     - 58,129, 46.4%
+   * - `release 2.0 <taps4.rst>`_, rows of eight (chosen)
+     - 98a5d8e
+     - detailed placement
+     - -0.187
+     - -0.187
+     - not run
+     - not run
+     - not run
+     - 58,163, 46.4%
+   * - `release 2.0 <taps4.rst>`_, first whole sign-off
+     - 98a5d8e
+     - SIGNOFF FAIL on record only (no row yet); every own check but start-check
+     - +0.475
+     - 0
+     - +0.150
+     - 2 (global route)
+     - 0 (sign-off)
+     - 60,809, 47.1%
