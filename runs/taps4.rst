@@ -329,13 +329,15 @@ placed with estimated wires, and the recovery paths have +7.444 ns placed.
 Bench cases at four taps
 ------------------------
 
-The patched model writes every case at four taps, but its generator ends
-with an error, because the twelve runs together take an estimated 544,815
-cycles against its budget of 490,000. The bench itself ran all twelve runs
-at four taps in 16 s in the sign-off, within its limits. For the runs
-above the generator's output was taken as written. The make step that
-generates the cases fails until the generator is within its budget, and so
-does CI's bench step of the derivative.
+On the derivative's branch the patched model wrote every case at four
+taps, but its generator ended with an error, because the twelve runs
+together took an estimated 544,815 cycles against its flat budget of
+490,000. The bench itself ran all twelve runs at four taps in 16 s in the
+sign-off, within its limits, and for the runs above the generator's output
+was taken as written. The bench work merged beside the derivative gives the
+generator a budget of 104,000 cycles per pulse of the shortest block
+(624,000 at four taps, against an estimate of 568,880), so the case step
+passes. CI's bench step of the derivative passed on commit 5f78a11.
 
 make signoff
 ------------
