@@ -283,3 +283,12 @@ first column.
      - 2 (global route)
      - 0 (sign-off)
      - 60,809, 47.1%
+   * - `release run <signoff.rst>`_, releases 1.0, 1.1 and 2.0
+     - 7e4a00a
+     - GDS and whole sign-off of all three
+     - +0.765, +0.328, +0.475
+     - 0
+     - +0.150, +0.143, +0.150
+     - 0
+     - 0 (sign-off)
+     - 57,868, 58,134 and 60,809 placed

@@ -5,10 +5,19 @@ Release 1.1 adds the sticky RAISED field of ALERTS as an ECO on the routed
 1.0 database (``build/layout/6_final.odb``). The patches of eco/ are applied
 to a copy of the 1.0 sources, the copy is synthesized, and the ECO stages
 (``make eco-layout``, flow/eco.mk) copy the fan-in cones of the changed
-registers from that netlist into the 1.0 layout. The figures below are from
-the release run of commit 852f561 (``make signoff
-SIGNOFF_FLAGS=--record`` on an empty build, runs/signoff.rst), unless a line
-says otherwise.
+registers from that netlist into the 1.0 layout. The figures of the
+sections before "Moved nets by cause" are from the first release run, of
+commit 852f561 (``make signoff SIGNOFF_FLAGS=--record`` on an empty build,
+runs/signoff.rst), unless a line says otherwise. The kept layout is the
+fifth, and the release run of commit 7e4a00a gave the fifth layout's
+figures of the table in "Fourth and fifth attempts" exactly (SIGNOFF OPEN,
+607 nets rerouted, setup +0.328 ns, hold +0.143 ns). Its picture:
+
+.. image:: eco_7e4a00a.png
+   :width: 560
+   :alt: the new cells of the fifth ECO layout over the 1.0 outline
+
+The first release run's picture:
 
 .. image:: eco_852f561.png
    :width: 560

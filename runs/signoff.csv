@@ -15,19 +15,35 @@ crocoite_pws,setup_slack_ns,0.764686
 crocoite_pws,synth_cells,51121
 crocoite_pws,timed_endpoints,52615
 crocoite_pws,wire_length_um,2.99878e+06
-crocoite_pws_eco,bench_cycles,65583
+crocoite_pws_4tap,bench_cycles,77916
+crocoite_pws_4tap,bench_pulse_cycles,256
+crocoite_pws_4tap,bench_refl_latency,2
+crocoite_pws_4tap,cell_area_um2,716770
+crocoite_pws_4tap,core_area_um2,5.48954e+06
+crocoite_pws_4tap,die_area_um2,5.59116e+06
+crocoite_pws_4tap,excepted_endpoints,178
+crocoite_pws_4tap,exceptions,12
+crocoite_pws_4tap,hold_slack_ns,0.149991
+crocoite_pws_4tap,max_delays_ns,12.5
+crocoite_pws_4tap,period_ns,12.5
+crocoite_pws_4tap,power_mw,154.278
+crocoite_pws_4tap,setup_slack_ns,0.474753
+crocoite_pws_4tap,synth_cells,53282
+crocoite_pws_4tap,timed_endpoints,53906
+crocoite_pws_4tap,wire_length_um,3.17103e+06
+crocoite_pws_eco,bench_cycles,65605
 crocoite_pws_eco,bench_pulse_cycles,256
 crocoite_pws_eco,bench_refl_latency,2
-crocoite_pws_eco,cell_area_um2,691337
+crocoite_pws_eco,cell_area_um2,691318
 crocoite_pws_eco,core_area_um2,5.04467e+06
 crocoite_pws_eco,die_area_um2,5.1421e+06
 crocoite_pws_eco,excepted_endpoints,182
 crocoite_pws_eco,exceptions,12
-crocoite_pws_eco,hold_slack_ns,0.147071
+crocoite_pws_eco,hold_slack_ns,0.142728
 crocoite_pws_eco,max_delays_ns,12.5
 crocoite_pws_eco,period_ns,12.5
 crocoite_pws_eco,power_mw,143.398
-crocoite_pws_eco,setup_slack_ns,0.536443
+crocoite_pws_eco,setup_slack_ns,0.328092
 crocoite_pws_eco,synth_cells,51492
 crocoite_pws_eco,timed_endpoints,52655
-crocoite_pws_eco,wire_length_um,3.04246e+06
+crocoite_pws_eco,wire_length_um,3.04434e+06

@@ -1,6 +1,37 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0, 1.1 and 2.0, commit 7e4a00a
+-----------------------------------------
+
+From release 2.0 on, ``make signoff`` signs off the three releases in turn.
+The release run of commit 7e4a00a (``make signoff SIGNOFF_FLAGS=--record``
+on an empty ``build/``, in a fresh clone) built the 1.0 layout, the fifth
+ECO layout of release 1.1 on it, the four-tap derivative from synthesis to
+GDS and the three hand-off sets, then ran each configuration with its own
+checks, 100 minutes in all. Make returned 2, because one own check of the
+derivative failed (``taps4-start-check``, a listed miss, runs/taps4.rst).
+
+* Release 1.0: SIGNOFF PASS, 29 checks, figures unchanged (setup +0.765 ns,
+  hold +0.150 ns), every own check passed.
+* Release 1.1: SIGNOFF OPEN, 29 checks pass and goals has one open item,
+  ``nets_rerouted`` 607 against at most 520 (signoff/pending). Setup +0.328
+  ns at ss, hold +0.143 ns at ff, 294 cells added, 28 removed, 0 moved.
+  Every own check passed, the new bench faults (``eco-meet-fault``,
+  ``eco-taps-fault``) among them.
+* Release 2.0: SIGNOFF PASS on its configuration, 29 checks, setup +0.475
+  ns, hold +0.150 ns. Its locked limits hold no outline goal yet, so this is
+  a first pass and not a release. Every own check but the start check
+  passed.
+
+The figures were recorded under ``crocoite_pws``, ``crocoite_pws_eco`` and
+``crocoite_pws_4tap`` in runs/signoff.csv. ::
+
+    SIGNOFF PASS crocoite_pws: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN crocoite_pws_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    signoff: taps4-start-check failed
+    SIGNOFF PASS crocoite_pws_4tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Releases 1.0 and 1.1, commit 852f561
 ------------------------------------
 

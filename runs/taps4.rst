@@ -387,3 +387,20 @@ Open
   limits, so the derivative is not released.
 - ``start-check`` fails at four taps, as described above.
 - The case generator is over its cycle budget at four taps.
+
+Release run
+-----------
+
+The release run of commit 7e4a00a (``make signoff SIGNOFF_FLAGS=--record``
+on an empty build, runs/signoff.rst) built the derivative again from its
+sources and gave SIGNOFF PASS on signoff/crocoite_pws_4tap.toml, 29 checks,
+with the figures above (setup +0.475 ns, hold +0.150 ns, 60,809 placed
+cells, 47.1%, IR drop 0.75%), now with the bench's STATUS check in every
+run, and recorded them in runs/signoff.csv. The start check failed again,
+as listed. The outline goal is not yet in the locked limits, so release 2.0
+is not released.
+
+.. image:: taps4_routed_7e4a00a.png
+   :width: 560
+   :alt: the routed four-tap layout of the release run
+
