@@ -351,8 +351,9 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
        STATUS.
      - the derivative's sign-off ``bench``, ``rtl`` and ``equiv`` checks, and
        the bench's STATUS check failing on a three-tap copy
-     - open: the derivative is built in its own folder; its sign-off has
-       not yet run in a release run
+     - passes: the derivative's ``bench``, ``rtl`` and ``equiv`` checks in
+       the release run of commit 7e4a00a; ``make eco-taps-fault`` rejects
+       a three-tap copy in all 12 runs
    * - DV-2
      - A new locked limits file makes ``lock`` fail for 1.0 and 1.1 until
        the project holds an equal copy, and again when the outline goal is
