@@ -93,3 +93,9 @@ max = 260
 figure = "bench_refl_latency"
 min = 2
 max = 2
+
+# Outline fixed at the derivative's first full pass: 46% starting utilization, 3:2, 2891.10 x 1933.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 5586000
+max = 5596000
