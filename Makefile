@@ -28,6 +28,7 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN NINE_MACRO_ROWS MACRO_STRIP MACRO_GAP 
 export CORRIDOR_CLEARANCE CORRIDOR_HEIGHT BUS_STAGE_WIDTH PIN_PITCH BUS_STAGE_A_CELLS BUS_STAGE_B_CELLS
 export RAIL_WIDTH STRAP4_WIDTH STRAP4_PITCH STRAP5_WIDTH STRAP5_PITCH TAP_CELL TAP_DISTANCE
 export SCAN_CHAINS SCAN_BALANCE LOCKUP_CELL PLACE_DENSITY TIE_PADDING
+export SPARE_GROUP_AREA SPARE_GROUP_SPAN SPARE_BLOCKAGE SPARE_TIE_CELL SPARE_GROUP_CELLS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER FLOW_SDC LAYOUT_DIR REPORT_DIR
 # The flow times shift paths with the functional clocks (see constraints/func.sdc).
 export FLOW_MODE_PINS_FREE = 1
@@ -112,6 +113,15 @@ LAYOUT_STAGES = 2_1_floorplan 2_2_power_grid 2_3_scan_swap 3_1_global_place 3_2_
 3_3_repair_input = $(LAYOUT_DIR)/3_2_scan_stitch.odb
 3_4_detail_place_input = $(LAYOUT_DIR)/3_3_repair.odb
 
+# Spare groups go in after the power grid and before the scan swap, so that
+# their flops are swapped and stitched like every other flop.
+ifeq ($(SPARE_CELLS),yes)
+LAYOUT_STAGES := $(patsubst 2_2_power_grid,2_2_power_grid 2_2_spare_cells,$(LAYOUT_STAGES))
+2_2_spare_cells_script = flow/spare_cells.tcl
+2_2_spare_cells_input = $(LAYOUT_DIR)/2_2_power_grid.odb
+2_3_scan_swap_input = $(LAYOUT_DIR)/2_2_spare_cells.odb
+endif
+
 LAYOUT_SETTINGS = $(NOTCH_TAPS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_STRIP) $(MACRO_GAP) \
     $(MACRO_HALO) $(SRAM_PIN_GRID) $(SRAM_PIN_OFFSET) $(CORRIDOR_CLEARANCE) $(CORRIDOR_HEIGHT) \
     $(BUS_STAGE_WIDTH) $(PIN_PITCH) $(BUS_STAGE_A_CELLS) $(BUS_STAGE_B_CELLS) $(RAIL_WIDTH) $(STRAP4_WIDTH) $(STRAP4_PITCH) $(STRAP5_WIDTH) \
@@ -120,6 +130,9 @@ LAYOUT_SETTINGS = $(NOTCH_TAPS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MA
 # Only the nine-macro floorplan reads the row assignment
 ifeq ($(NOTCH_TAPS),4)
 LAYOUT_SETTINGS += $(NINE_MACRO_ROWS)
+endif
+ifeq ($(SPARE_CELLS),yes)
+LAYOUT_SETTINGS += $(SPARE_GROUP_AREA) $(SPARE_GROUP_SPAN) $(SPARE_BLOCKAGE) $(SPARE_TIE_CELL) $(SPARE_GROUP_CELLS)
 endif
 
 define layout_stage
@@ -145,6 +158,14 @@ $(REPORT_DIR)/placed.png: $(LAYOUT_DIR)/3_4_detail_place.odb
 	IMAGE_DEF=$(LAYOUT_DIR)/3_4_detail_place.def IMAGE_FILE=$@ \
 	    $(IMAGE_RUN) flow/image.tcl > $(LOG_DIR)/image.log 2>&1
 image: $(REPORT_DIR)/placed.png
+
+# Picture of the spare groups on the placed layout
+$(REPORT_DIR)/spares.png: $(LAYOUT_DIR)/3_4_detail_place.odb scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(LAYOUT_DIR)/3_4_detail_place.def \
+	    --lef $(CELL_LEF) $(SRAM_LEFS) --out $@
+ifeq ($(SPARE_CELLS),yes)
+place: $(REPORT_DIR)/spares.png
+endif
 
 # CI: synthesis through global placement and stitching, with the flow checks
 $(eval $(call stamp,ci_checks,$(LAYOUT_DIR)/3_2_scan_stitch.odb flow/checks.tcl flow/setup.tcl $(FLOW_SDC),$(LAYOUT_SETTINGS)))

@@ -10,10 +10,10 @@ TAPS4_DESIGN = $(TAPS4_DIR)/design.json
 TAPS4_RTL_SOURCES = $(patsubst rtl/%,$(TAPS4_SRC)/rtl/%,$(RTL_SOURCES))
 
 # Settings of the copy for the second make
-# The copy's layout is its own, so LAYOUT_FROZEN stays unset there. The
-# first make exports the three-tap outline, which the second must not
-# inherit, since it takes the outline of its own tap count.
-TAPS4_MAKE = env -u CORE_WIDTH -u CORE_HEIGHT $(MAKE) --no-print-directory BUILD=$(TAPS4_DIR) NOTCH_TAPS=4 DERIVATIVE=4tap \
+# The copy's layout is its own, so LAYOUT_FROZEN stays unset there, and it
+# gets spare cells. The first make exports the three-tap outline, which the
+# second must not inherit, since it takes the outline of its own tap count.
+TAPS4_MAKE = env -u CORE_WIDTH -u CORE_HEIGHT $(MAKE) --no-print-directory BUILD=$(TAPS4_DIR) NOTCH_TAPS=4 DERIVATIVE=4tap SPARE_CELLS=yes \
     RTL_SOURCES="$(TAPS4_RTL_SOURCES)" RTL_INCLUDE=$(TAPS4_SRC)/rtl RTL_DIR=$(TAPS4_SRC)/rtl \
     BENCH_DIR=$(TAPS4_SRC)/tb CASES_DIR=$(TAPS4_SRC)/tests/cases DESIGN_JSON=$(TAPS4_DESIGN)
 

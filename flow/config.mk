@@ -72,6 +72,20 @@ SCAN_BALANCE = 0.10
 LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 SCAN_SYNC_FIRST_STAGE = first_stage
 
+# Spare cells
+# Only layouts with SPARE_CELLS = yes get them (release 2.0 on). One group
+# serves SPARE_GROUP_AREA um2 of standard-cell rows, and its cells stand
+# within SPARE_GROUP_SPAN um on two rows. Each open output keeps a met1
+# spot of SPARE_BLOCKAGE um square free of other nets.
+SPARE_CELLS ?= no
+SPARE_GROUP_AREA = 60000
+SPARE_GROUP_SPAN = 40
+SPARE_BLOCKAGE = 0.6
+SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
+SPARE_GROUP_CELLS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 \
+    sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 \
+    sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__dfrtp_2
+
 # Placement
 PLACE_DENSITY = 0.60
 TIE_PADDING = 1

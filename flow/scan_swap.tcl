@@ -27,6 +27,7 @@ foreach inst [[block] getInsts] {
     set name [$inst getName]
     set location [$inst getLocation]
     set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
     set group [$inst getGroup]
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -38,8 +39,11 @@ foreach inst [[block] getInsts] {
     odb::dbInst_destroy $inst
 
     set scan [odb::dbInst_create [block] $twin $name]
-    $scan setLocation {*}$location
     $scan setOrient $orient
+    $scan setLocation {*}$location
+    if {$status ne "NONE"} {
+        $scan setPlacementStatus $status
+    }
     if {$group ne "NULL"} {
         $group addInst $scan
     }
