@@ -25,20 +25,23 @@ lag-proof:
 
 # Mutant 102: every bench case on the RTL with a check bound into dwell_end
 # that pass_start never comes outside IDLE. Without the hold on smp_ready
-# (stream_in never owes a PRF B pass) the check must fire.
+# (stream_in never owes a PRF B pass) the check must fire. The faulty run
+# keeps going after its first error, because at four taps the compare
+# catches that copy about 20,000 cycles before pass_start first comes
+# outside IDLE.
 START_CHECK = $(BENCH_DIR)/dwell_end_check.sv
 START_DIR = $(PROOF_DIR)/start
 START_FAULT = $(START_DIR)/no_hold/stream_in.sv
-start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)'$(design_option)$(cases_option) --define $(KIT_DEFINES) \
+start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)$(1)'$(design_option)$(cases_option) --define $(KIT_DEFINES) \
     --source $(KIT_MODELS) $(SRAM_MODELS)
 
 start-check:
 	@mkdir -p $(REPORT_DIR)
 	python3 scripts/rtl_fault.py --source $(RTL_DIR)/stream_in.sv --drop "pass_owed <= 1'b1;" --output $(START_FAULT)
-	{ $(start_run) $(RTL_SOURCES) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
+	{ $(call start_run) $(RTL_SOURCES) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
 	      --work $(START_DIR)/rtl && \
 	  $(expect_fail) --name "stream_in without the PRF B hold" --log $(START_DIR)/no_hold.txt --expect '^FAIL ' -- \
-	      $(start_run) $(patsubst $(RTL_DIR)/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) \
+	      $(call start_run, +keep_going) $(patsubst $(RTL_DIR)/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) \
 	      --label "RTL without the PRF B hold" --work $(START_DIR)/no_hold && \
 	  { grep -l 'dwell_end: pass_start asserted' $(START_DIR)/no_hold/*.log || \
 	      { echo "FAIL start check: the faulty RTL failed the bench, but not the start check"; exit 1; }; }; \

@@ -308,12 +308,81 @@ Each own check ran as its 1.0 target in the derivative's second make
 The start check runs every bench case with a check bound into
 ``dwell_end`` that ``pass_start`` never comes outside IDLE, and then
 expects that check to fire on a copy of ``stream_in`` without the PRF B
-hold. At four taps all twelve runs pass with the check, and the faulty copy
-fails the bench in ``backpressure`` (alert word 767, 20100004 against
-20100007), but through the output compare: the bound check does not fire.
-The check was written for a survivor of the three-tap mutant draw, and at
-four taps the notch fill lasts three pulses, so the missing hold shows
-elsewhere first. It stays in the derivative's own checks as a listed miss.
+hold. At four taps all twelve runs passed with the check, and the faulty copy
+failed the bench in ``backpressure`` through the output compare, but the
+bound check did not fire, so the start check failed.
+
+The faulty copy does reach the condition at four taps, but only about
+20,000 cycles after the compare has caught it, and the bench ends a run 200
+cycles after its first error. We traced ``backpressure`` on the faulty copy
+with the run let go on to the end of its stimulus (bench cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - 3 taps
+     - 4 taps
+   * - PRF B ``pass_start`` of beam 15, ``dwell_end`` waits for ``ffactor``
+     - 11394
+     - 13487
+   * - Wait over, the pass of beam 15 runs
+     - 12560
+     - 14727
+   * - PRF A ``pass_start`` of beam 16
+     - 12674, in RUN: fires
+     - 15023, in IDLE since 15017
+   * - First compare error, alert word 767
+     - 12956
+     - 15131
+   * - Run ends after the first error
+     - 13157
+     - 15332
+   * - PRF A ``pass_start`` of beam 22, in WAIT since the PRF B pass of
+       beam 21
+     - 29564: fires
+     - 35308: fires
+
+The blocks of the case have ``taps + 2`` pulses, so a block lasts 1,536
+cycles at four taps against 1,280 at three. The wait for ``ffactor`` behind
+the low ``alert_ready`` after beam 15 grows by only 74 cycles (1,240 against
+1,166), so at four taps the pass of beam 15 ends six cycles before the next
+``pass_start``. Without the hold its reads meet the own reads of beam 16 in
+the pulse-pair memory (``own_read_alone`` in ``pulse_pair`` fails from cycle
+14727), and that corrupts alert word 767. The first ``pass_start`` outside
+IDLE is that of beam 22, while ``dwell_end`` still waits for ``ffactor``,
+which ``alert_ready`` at one cycle in thirty holds busy. The notch fill
+plays no part.
+
+The bench now takes ``+keep_going``, which lets a failing run go on to the
+end of its stimulus, with the cycle and progress watchdogs still in force.
+The start check passes it to the runs of the faulty copy only, in the same
+rule for all three releases. The runs of the good RTL, the sign-off's bench
+and every other check run as before. ``make -nB`` of the 1.0 and 1.1
+targets listed under 1.0 unchanged prints the same commands but for
+``start-check`` and ``eco-start-check``, whose faulty runs now carry the
+plusarg. The last two hunks of eco/bench.patch apply 8 lines further down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - ``taps4-start-check``
+     - fail, compare error only (cycle 15131, run ends at 15332)
+     - pass, fires at cycles 35308 and 36844 in WAIT
+   * - ``start-check`` (1.0)
+     - pass, fires at cycle 12674 in RUN
+     - pass, fires at 12674 in RUN, 29564 and 30844 in WAIT
+   * - ``eco-start-check`` (1.1)
+     - pass, fires at cycle 12696 in RUN
+     - pass, fires at 12696 in RUN, 29586 and 30866 in WAIT
+
+In the faulty copy's ``backpressure`` run at four taps::
+
+    backpressure: FAIL: 2 errors, first at cycle 15131: alert word 767 of epoch 0 (expected file line 769): expected 20100007 last 0, received 20100009 last 0 (exit 1) (1 s)
+    ERROR: build/4tap/src/tb/dwell_end_check.sv:15: dwell_end: pass_start asserted in state 1, not IDLE
 
 The lag proof is not among the derivative's checks. It proves mutant 5 of
 the three-tap draw harmless, reads ``notch_filter`` with ``NOTCH_TAPS`` = 3
@@ -385,7 +454,6 @@ Open
   run with ``SIGNOFF_FLAGS=--record`` writes it.
 - The outline goal on ``die_area_um2`` (5,591,156 um2) is not in the locked
   limits, so the derivative is not released.
-- ``start-check`` fails at four taps, as described above.
 - The case generator is over its cycle budget at four taps.
 
 Release run

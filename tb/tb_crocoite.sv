@@ -834,9 +834,17 @@ module tb_crocoite;
   endtask
 
   // Watchdog
+  // A run ends at its tenth error or 200 cycles after its first. With
+  // +keep_going it runs on to the end of its stimulus, so that a check bound
+  // into the design can still fire on a fault that the compare has caught.
+  bit keep_going = 1'b0;
+
+  initial
+    keep_going = $test$plusargs("keep_going");
+
   always @(posedge clk) begin
     if (armed && !finished) begin
-      if (errors >= ERROR_LIMIT || (errors > 0 && cycle > first_error_cycle + 200)) begin
+      if (!keep_going && (errors >= ERROR_LIMIT || (errors > 0 && cycle > first_error_cycle + 200))) begin
         end_run();
       end else if (cycle >= cycle_limit) begin
         report_error($sformatf("watchdog: run reached %0d cycles at stimulus line %0d (%s)", cycle, stim_line, stim_text));
