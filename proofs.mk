@@ -25,13 +25,15 @@ lag-proof:
 
 # Mutant 102: every bench case on the RTL with a check bound into dwell_end
 # that pass_start never comes outside IDLE. Without the hold on smp_ready
-# (stream_in never owes a PRF B pass) the check must fire. The faulty run
-# keeps going after its first error, because at four taps the compare
-# catches that copy about 20,000 cycles before pass_start first comes
-# outside IDLE.
+# (stream_in never owes a PRF B pass) the check must fire. At four taps the
+# faulty run keeps going after its first error, because the compare catches
+# that copy about 20,000 cycles before pass_start first comes outside IDLE.
+# At three taps the check fires before the compare, and the run stays as it
+# was released.
 START_CHECK = $(BENCH_DIR)/dwell_end_check.sv
 START_DIR = $(PROOF_DIR)/start
 START_FAULT = $(START_DIR)/no_hold/stream_in.sv
+START_FAULT_PLUSARGS = $(if $(filter 4,$(NOTCH_TAPS)), +keep_going)
 start_run = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)$(1)'$(design_option)$(cases_option) --define $(KIT_DEFINES) \
     --source $(KIT_MODELS) $(SRAM_MODELS)
 
@@ -41,7 +43,7 @@ start-check:
 	{ $(call start_run) $(RTL_SOURCES) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) --label "RTL with the start check" \
 	      --work $(START_DIR)/rtl && \
 	  $(expect_fail) --name "stream_in without the PRF B hold" --log $(START_DIR)/no_hold.txt --expect '^FAIL ' -- \
-	      $(call start_run, +keep_going) $(patsubst $(RTL_DIR)/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) \
+	      $(call start_run,$(START_FAULT_PLUSARGS)) $(patsubst $(RTL_DIR)/stream_in.sv,$(START_FAULT),$(RTL_SOURCES)) $(BENCH_DIR)/tb_crocoite.sv $(START_CHECK) \
 	      --label "RTL without the PRF B hold" --work $(START_DIR)/no_hold && \
 	  { grep -l 'dwell_end: pass_start asserted' $(START_DIR)/no_hold/*.log || \
 	      { echo "FAIL start check: the faulty RTL failed the bench, but not the start check"; exit 1; }; }; \

@@ -356,12 +356,13 @@ plays no part.
 
 The bench now takes ``+keep_going``, which lets a failing run go on to the
 end of its stimulus, with the cycle and progress watchdogs still in force.
-The start check passes it to the runs of the faulty copy only, in the same
-rule for all three releases. The runs of the good RTL, the sign-off's bench
-and every other check run as before. ``make -nB`` of the 1.0 and 1.1
-targets listed under 1.0 unchanged prints the same commands but for
-``start-check`` and ``eco-start-check``, whose faulty runs now carry the
-plusarg. The last two hunks of eco/bench.patch apply 8 lines further down.
+The start check passes it at four taps only, to the runs of the faulty
+copy, so the runs of the good RTL, the sign-off's bench, every other check
+and the 1.0 and 1.1 start checks run as released: ``make -nB`` of
+``start-check`` and ``eco-start-check`` prints the same commands as before.
+At three taps the check fires first at cycle 12674 (1.0) and 12696 (1.1),
+before the compare stops the run. The last two hunks of eco/bench.patch
+apply 8 lines further down.
 
 .. list-table::
    :header-rows: 1
@@ -374,10 +375,12 @@ plusarg. The last two hunks of eco/bench.patch apply 8 lines further down.
      - pass, fires at cycles 35308 and 36844 in WAIT
    * - ``start-check`` (1.0)
      - pass, fires at cycle 12674 in RUN
-     - pass, fires at 12674 in RUN, 29564 and 30844 in WAIT
+     - the same (no plusarg at three taps); with it, the run would also
+       fire at 29564 and 30844 in WAIT
    * - ``eco-start-check`` (1.1)
      - pass, fires at cycle 12696 in RUN
-     - pass, fires at 12696 in RUN, 29586 and 30866 in WAIT
+     - the same (no plusarg at three taps); with it, the run would also
+       fire at 29586 and 30866 in WAIT
 
 In the faulty copy's ``backpressure`` run at four taps::
 
