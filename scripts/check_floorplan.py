@@ -3,6 +3,7 @@
 
 import argparse
 import re
+from collections import Counter
 import sys
 from pathlib import Path
 
@@ -18,6 +19,8 @@ PIN_EDGES = {
 }
 SUPPLY_EDGES = {"west", "east"}
 SIGNAL_LAYERS = ["met1", "met2", "met3", "met4"]
+SPARE_SHARE = (1.0, 1.5)
+SPARE_NAME = re.compile(r"(spare_\d{2,})_")
 
 # DEF orientation of R0, MX and R90
 UPRIGHT, MIRRORED, TURNED = "N", "FS", "W"
@@ -30,7 +33,10 @@ class CheckError(Exception):
 def read_config(path):
     """Plain variables of a make include."""
     values = {}
-    for raw in Path(path).read_text().splitlines():
+    # Make joins a line ending in a backslash with the next, the white space
+    # around the break becoming one space, before it strips comments.
+    text = re.sub(r"[ \t]*\\\n[ \t]*", " ", Path(path).read_text())
+    for raw in text.splitlines():
         line = raw.split("#", 1)[0].strip()
         setting = re.match(r"(\w+)\s*(\?=|:=|=)\s*(.*)", line)
         if setting:
@@ -49,6 +55,26 @@ def read_lef_sizes(paths):
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)),
                                          kind.group(1) if kind else "CORE")
     return sizes
+
+
+def read_lef_pins(paths):
+    """Class and signal pins (direction, shapes) of each cell."""
+    cells = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            kind = re.search(r"^\s*CLASS\s+([\w ]+?)\s*;", match.group(2), re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", match.group(2), re.S | re.M):
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                rects = [tuple(float(value) for value in rect.split())
+                         for rect in re.findall(r"RECT\s+([^;]*);", pin.group(2))]
+                pins[pin.group(1)] = (direction.group(1) if direction else "INPUT", rects)
+            cells[match.group(1)] = {"class": kind.group(1) if kind else "CORE", "pins": pins}
+    return cells
 
 
 def section(text, name):
@@ -109,6 +135,17 @@ def read_def(path):
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
         design["nets"][head.group(1)] = {"connections": connections, "layers": layers}
+
+    design["blockages"] = []
+    if re.search(r"^BLOCKAGES\s", text, re.M):
+        for entry in section(text, "BLOCKAGES").split(";"):
+            layer = re.match(r"\s*-\s+LAYER\s+(\S+)", entry)
+            if not layer:
+                continue
+            for x1, y1, x2, y2 in re.findall(
+                    r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+                design["blockages"].append((layer.group(1), int(x1) / scale, int(y1) / scale,
+                                            int(x2) / scale, int(y2) / scale))
     return design
 
 
@@ -154,24 +191,14 @@ BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 
 
-def reaches(design, net_of, port, target, forward):
-    """Whether a port meets a pin through buffers and an even number of inverters.
-
-    Timing repair splits scan-out nets into inverter pairs, some of which also
-    feed functional logic, so the walk follows every buffer and inverter.
-    """
-    start = net_of.get(("PIN", port))
-    if start is None:
-        return False
+def buffered_nets(design, net_of, start, forward, depth=15):
+    """Nets that a net meets through buffers and inverters, each with its parity."""
     seen = {(start, 0)}
     frontier = [(start, 0)]
-    for _ in range(16):
+    for _ in range(depth):
         following = []
         for net, parity in frontier:
-            connections = design["nets"][net]["connections"]
-            if target in connections and parity == 0:
-                return True
-            for inst, pin in connections:
+            for inst, pin in design["nets"][net]["connections"]:
                 master = design["components"].get(inst, ("",))[0]
                 if BUFFER.search(master):
                     entry, other, flip = "A", "X", 0
@@ -186,7 +213,202 @@ def reaches(design, net_of, port, target, forward):
                     seen.add((step, parity ^ flip))
                     following.append((step, parity ^ flip))
         frontier = following
-    return False
+    return seen
+
+
+def reaches(design, net_of, port, target, forward):
+    """Whether a port meets a pin through buffers and an even number of inverters.
+
+    Timing repair splits scan-out nets into inverter pairs, some of which also
+    feed functional logic, so the walk follows every buffer and inverter.
+    """
+    start = net_of.get(("PIN", port))
+    if start is None:
+        return False
+    return any(parity == 0 and target in design["nets"][net]["connections"]
+               for net, parity in buffered_nets(design, net_of, start, forward))
+
+
+def read_spare_groups(path):
+    """Groups of the spare-cell report, by name."""
+    groups = {}
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"group\s+(spare_\d{2,})\s+(\d+)\s+(-?\d+(?:\.\d*)?)\s+(-?\d+(?:\.\d*)?)"
+                             r"\s+\S+\s+[\d.]+", line)
+        if not match:
+            raise CheckError(f"line {number} of {path} is not a group line: {line}")
+        name, cells, x, y = match.groups()
+        if name in groups:
+            raise CheckError(f"{path} lists {name} twice")
+        # The report rounds the place (to 0.1 um), so it holds to half its
+        # last digit.
+        digits = max(len(value.partition(".")[2]) for value in (x, y))
+        groups[name] = {"cells": int(cells), "x": float(x), "y": float(y),
+                        "tolerance": max(0.01, 0.5 * 10 ** -digits) + 1e-6}
+    if not groups:
+        raise CheckError(f"{path} lists no group")
+    return groups
+
+
+def placed_shape(component, sizes, rect):
+    master, _, x, y, orient = component
+    width, height, _ = sizes[master]
+    if orient not in ("N", "S", "FN", "FS"):
+        return component_box(component, sizes)
+    lx, ly, ux, uy = rect
+    if orient in ("S", "FN"):
+        lx, ux = width - ux, width - lx
+    if orient in ("S", "FS"):
+        ly, uy = height - uy, height - ly
+    return (x + lx, y + ly, x + ux, y + uy)
+
+
+def check_spares(args, config, design, start, sizes, net_of, fail, notes):
+    try:
+        groups = read_spare_groups(args.spares)
+    except (CheckError, OSError, ValueError) as error:
+        fail("spares", f"no spare groups to check: {error}")
+        return
+    unset = [name for name in ("SPARE_GROUP_CELLS", "SPARE_TIE_CELL", "SPARE_GROUP_SPAN") if not config.get(name)]
+    if unset:
+        fail("spares", f"{args.config} does not set {' '.join(unset)}")
+        return
+    tie_master = config["SPARE_TIE_CELL"]
+    span = float(config["SPARE_GROUP_SPAN"])
+    # Flops are in the layout as their scan twins
+    group_masters = [re.sub(r"__(df\w+)$", r"__s\1", name) for name in config["SPARE_GROUP_CELLS"].split()]
+    flop_masters = set(group_masters) - set(config["SPARE_GROUP_CELLS"].split())
+    wanted = Counter(group_masters + [tie_master])
+    cells = read_lef_pins(args.lef)
+    for master in wanted:
+        if master not in cells:
+            fail("spares", f"no LEF pins for {master}")
+            return
+
+    components = design["components"]
+    spares = {name: component for name, component in components.items() if name.startswith("spare_")}
+    members = {}
+    unlisted = []
+    for name, component in sorted(spares.items()):
+        group = SPARE_NAME.match(name)
+        if group and group.group(1) in groups:
+            members.setdefault(group.group(1), {})[name] = component
+        else:
+            unlisted.append(name)
+    if unlisted:
+        fail("spares", f"{len(unlisted)} spare cells belong to no group of the report, such as {unlisted[0]}")
+
+    blockages = [shape[1:] for shape in design["blockages"] if shape[0] == "met1"]
+    # Repair after the clock tree leaves the scan_en tree 19 stages deep,
+    # past the depth of the scan-out walk.
+    trees = {}
+    for port in ("clk", "scan_en"):
+        start_net = net_of.get(("PIN", port))
+        walk = buffered_nets(design, net_of, start_net, True, depth=64) if start_net else set()
+        trees[port] = {net for net, parity in walk if not parity}
+
+    for group, report in sorted(groups.items()):
+        cells_of_group = members.get(group, {})
+        if not cells_of_group:
+            fail("spares", f"{group} of the report is not in the DEF")
+            continue
+
+        # Masters
+        found = Counter(component[0] for component in cells_of_group.values())
+        if found != wanted:
+            lacking = sorted((wanted - found).elements())
+            extra = sorted((found - wanted).elements())
+            parts = [f"lacks {' '.join(lacking)}"] if lacking else []
+            parts += [f"has {' '.join(extra)} too"] if extra else []
+            fail("spares", f"{group} {' and '.join(parts)}")
+        if report["cells"] != sum(wanted.values()):
+            fail("spares", f"the report gives {group} {report['cells']} cells, the configuration "
+                 f"{sum(wanted.values())}")
+
+        # Place
+        loose = [name for name, component in sorted(cells_of_group.items()) if component[1] != "FIXED"]
+        if loose:
+            fail("spares", f"{len(loose)} cells of {group} are not FIXED, such as {loose[0]} "
+                 f"({cells_of_group[loose[0]][1]})")
+        low_x = min(component[2] for component in cells_of_group.values())
+        low_y = min(component[3] for component in cells_of_group.values())
+        if abs(low_x - report["x"]) > report["tolerance"] or abs(low_y - report["y"]) > report["tolerance"]:
+            fail("spares", f"{group} starts at ({low_x:.2f}, {low_y:.2f}), not at ({report['x']:g}, "
+                 f"{report['y']:g}) of the report")
+        for name, component in sorted(cells_of_group.items()):
+            box = component_box(component, sizes)
+            if box[2] > low_x + span + 1e-6 or box[3] > low_y + 2 * (box[3] - box[1]) + 1e-6:
+                fail("spares", f"{name} stands outside the {span:g} um by two rows of {group}")
+            before = start["components"].get(name)
+            if start is not design and before and before[2:] != component[2:]:
+                fail("spares", f"{name} moved from ({before[2]:.2f}, {before[3]:.2f}) {before[4]} to "
+                     f"({component[2]:.2f}, {component[3]:.2f}) {component[4]}")
+
+        # Tie nets
+        low, high = f"{group}_low", f"{group}_high"
+        for net in (low, high):
+            if net not in design["nets"]:
+                fail("spares", f"{group} has no net {net}")
+                continue
+            foreign = [f"{inst} {pin}" for inst, pin in design["nets"][net]["connections"]
+                       if inst not in cells_of_group]
+            if foreign:
+                fail("spares", f"{net} also holds {len(foreign)} pins of other cells, such as {foreign[0]}")
+        tie = f"{group}_tie"
+        if tie not in cells_of_group or cells_of_group[tie][0] != tie_master:
+            fail("spares", f"{group} has no tie cell {tie} of {tie_master}")
+        elif net_of.get((tie, "LO")) != low or net_of.get((tie, "HI")) != high:
+            fail("spares", f"{tie} does not drive {low} from LO and {high} from HI")
+
+        # Pins
+        untied = []
+        for name, component in sorted(cells_of_group.items()):
+            master = component[0]
+            if master == tie_master or master not in cells:
+                continue
+            cell_box = component_box(component, sizes)
+            near = [rect for rect in blockages if overlap(rect, cell_box)]
+            for pin, (direction, rects) in sorted(cells[master]["pins"].items()):
+                net = net_of.get((name, pin))
+                if direction == "INPUT" and pin not in ("CLK", "SCD", "SCE"):
+                    if net != (high if pin == "RESET_B" else low):
+                        untied.append(f"{name} {pin} on {net or 'no net'}")
+                elif direction == "OUTPUT" and master not in flop_masters:
+                    if net is not None:
+                        fail("spares", f"the open output {name} {pin} is on net {net}")
+                    shapes = [placed_shape(component, sizes, rect) for rect in rects] or [cell_box]
+                    if not any(overlap(rect, shape) for rect in near for shape in shapes):
+                        fail("spares", f"no met1 blockage covers the open output {name} {pin}")
+            if master in flop_masters:
+                output = net_of.get((name, "Q"))
+                driven = buffered_nets(design, net_of, output, True) if output else set()
+                if not any(pin == "SCD" or (inst == "PIN" and pin.startswith("scan_out"))
+                           for net, _ in driven for inst, pin in design["nets"][net]["connections"]):
+                    fail("spares", f"{name} Q reaches no scan input, so the flop is in no chain")
+                if net_of.get((name, "CLK")) not in trees["clk"]:
+                    fail("spares", f"{name} CLK is not on the tree of clk")
+                if net_of.get((name, "SCE")) not in trees["scan_en"]:
+                    fail("spares", f"{name} SCE is not on the tree of scan_en")
+        if untied:
+            fail("spares", f"{len(untied)} inputs of {group} are off its tie nets, such as {untied[0]}")
+
+    if start is not design:
+        removed = sorted(name for name in start["components"] if name.startswith("spare_") and name not in components)
+        if removed:
+            fail("spares", f"{len(removed)} spare cells of the start DEF are gone, such as {removed[0]}")
+
+    # Share of the standard cells, without taps and fill
+    counted = [name for name, component in components.items() if sizes[component[0]][2] != "BLOCK"
+               and not cells.get(component[0], {}).get("class", "CORE").endswith(("WELLTAP", "SPACER"))]
+    share = 100 * len(spares) / len(counted) if counted else 0.0
+    if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+        fail("spares", f"{len(spares)} spare cells are {share:.2f}% of {len(counted)} standard cells, not "
+             f"{SPARE_SHARE[0]:g}% to {SPARE_SHARE[1]:g}%")
+    notes.append(f"spares: {len(groups)} groups, {len(spares)} cells, {share:.2f}% of {len(counted)} standard "
+                 "cells without taps and fill")
 
 
 def check(args):
@@ -332,6 +554,10 @@ def check(args):
         if sync_pattern and re.search(sync_pattern, last.replace("\\", "")):
             fail("scan", f"chain {chain} ends on a synchronizer's first stage, {last}")
 
+    # Spare cells
+    if args.spares:
+        check_spares(args, config, design, start, sizes, net_of, fail, notes)
+
     # Routing layers
     low, high = config.get("MIN_ROUTING_LAYER"), config.get("MAX_ROUTING_LAYER")
     if (low, high) != (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]):
@@ -355,6 +581,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings (make include)")
     parser.add_argument("--chains", required=True, help="scan stitch report")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--spares", help="spare-cell report, for layouts with spare cells")
     args = parser.parse_args()
     try:
         failures, notes = check(args)
