@@ -187,7 +187,7 @@ def read_chains(path):
     return chains
 
 
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 
 

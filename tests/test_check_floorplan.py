@@ -78,6 +78,10 @@ MACRO sky130_fd_sc_hd__buf_1
   CLASS CORE ;
   SIZE 1.38 BY 2.72 ;
 END sky130_fd_sc_hd__buf_1
+MACRO sky130_fd_sc_hd__clkdlybuf4s50_1
+  CLASS CORE ;
+  SIZE 3.68 BY 2.72 ;
+END sky130_fd_sc_hd__clkdlybuf4s50_1
 MACRO sky130_fd_sc_hd__nand2_2
   CLASS CORE ;
   SIZE 2.3 BY 2.72 ;
@@ -338,6 +342,11 @@ def test_legal_floorplan_passes(tmp_path):
 
 def test_scan_out_through_inverter_pair_passes(tmp_path):
     code, output = run_check(tmp_path, *floorplan(out_path=["inv_2", "inv_2", "buf_1", "buf_1"]))
+    assert code == 0, output
+
+
+def test_scan_out_through_hold_delay_passes(tmp_path):
+    code, output = run_check(tmp_path, *floorplan(out_path=["clkdlybuf4s50_1", "buf_1"]))
     assert code == 0, output
 
 
