@@ -178,10 +178,11 @@ ci-flow: $(REPORT_DIR)/ci_checks.txt
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
 
 FLOORPLAN_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
+spare_option = $(if $(filter yes,$(SPARE_CELLS)), --spares $(REPORT_DIR)/spare_groups.txt)
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_START_DEF) \
 	    --config flow/config.mk \
-	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)$(spare_option)
 
 # Routing to GDS and the hand-off views; own checks and the IHP reference; CI
 -include flow/route.mk

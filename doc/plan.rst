@@ -1075,9 +1075,8 @@ mm2, 1.501:1), set as ``CORE_SIZE_4 = 2871 1914`` in the flow settings.
 Utilization then starts at ``2.5270 / 5.4895 = 46.0%``. The die adds the
 same margins as at three taps and is 2891.10 um by 1933.92 um (5.591 mm2).
 
-The outline is not yet a goal of the derivative's locked limits. Release
-2.0 is not released until ``die_area_um2`` stands there as a goal of this
-outline.
+This outline stands in the derivative's locked limits as a goal on
+``die_area_um2`` (5,586,000 to 5,596,000 um2).
 
 Floorplan at four taps
 ----------------------
@@ -1113,4 +1112,74 @@ traffic rows it was the read of ``u_prev``, whose y(n-1) feeds the pulse
 pair, and its read register stood 970 um from the macro, drawn across the
 channel towards the pulse-pair logic. The floorplan setting
 ``NINE_MACRO_ROWS`` keeps both, and ``as_eight`` is the default.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later fix can be made in metal
+alone. They stand in groups, each with twelve cells of drive 2 and one tie
+cell (``sky130_fd_sc_hd__conb_1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Use
+   * - ``inv_2``
+     - 2
+     - inversion, a small buffer pair
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - two-input logic
+   * - ``a21oi_2``, ``o21ai_2``
+     - 1 each
+     - and-or and or-and with inversion
+   * - ``mux2_2``, ``xor2_2``
+     - 1 each
+     - select and compare
+   * - ``buf_2``
+     - 1
+     - buffer, or delay for hold
+   * - ``dfrtp_2``
+     - 1
+     - flop with reset, swapped to ``sdfrtp_2`` by the scan swap
+
+Every input is tied to the group's tie cell, low except the flop's
+``RESET_B``, which is held high (inactive). The flop's clock pin is on
+``clk``. Outputs are open. Every spare instance name starts with
+``spare_`` and the group number (``spare_17_nand2_2_5``), so that a later
+ECO can name them in its frozen table.
+
+The groups go in by a layout stage of their own, after the power grid and
+before the scan swap. The spare flops are then swapped and stitched into the
+chains like every other flop, and become sinks of the clock tree. A later
+fix that uses one rewires its data input and output only, so no clock net
+changes and full scan holds.
+
+One group serves ``SPARE_GROUP_AREA`` = 0.06 mm2 of standard-cell rows. The
+rows of the four-tap floorplan cover 3.506 mm2, so there are 58 groups of
+13 cells, 754 cells, or 1.2% of the placed cells. Where they go follows
+the logic. The stage places the logic once without spares, measures its
+cell area on a grid of 122.5 um spots (four to the area of one group), and
+gives one group to each of the 58 spots with the most logic. The trial
+places are then dropped, and the logic's own global placement starts as
+before. Each group fills two adjacent rows within 40 um, on free sites
+nearest the spot's centre, clear of the taps, the soft blockages of the
+strips, SRAM gaps and bus corridor, and the bus stage regions. The cells
+are fixed, and the combinational spares and tie cells are marked so that no
+repair stage sizes, buffers or removes them. The flops stay free of that
+mark, because the clock tree builder refuses a sink that may not be
+touched, and fixed placement alone keeps them.
+
+A met1 routing blockage of 0.6 um square stands on each open output, on the
+point of the output pin that lies farthest from the cell's other signal
+pins. It keeps other nets' met1 off the output, so that a later fix can
+drop a via there without moving sound wires, and it lifts the blockages of
+the outputs that it uses. A blockage over the whole output pin was tried
+first. It also covered the inputs' access, so the tie nets could not
+reach them, and the router left 635 markers. The spares add 0.2 points of
+utilization at the floorplan (46.2% against 46.0%), within the locked
+outline.
 

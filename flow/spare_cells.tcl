@@ -399,8 +399,8 @@ foreach spot [lsort -dictionary $chosen] {
     # Region and the unit with most logic on the spot, for the report
     set units [dict get $unit_area $spot]
     set main_unit [lindex [lsort -real -decreasing -stride 2 -index 1 $units] 0]
-    lappend groups [list $prefix [llength $places] [format %.1f [tcl::mathfunc::min {*}$xs]] \
-        [format %.1f [tcl::mathfunc::min {*}$ys]] $main_unit [format %.0f [dict get $logic_area $spot]]]
+    lappend groups [list $prefix [llength $places] [format %.2f [tcl::mathfunc::min {*}$xs]] \
+        [format %.2f [tcl::mathfunc::min {*}$ys]] $main_unit [format %.0f [dict get $logic_area $spot]]]
     incr index
 }
 global_connect
