@@ -72,3 +72,8 @@ $(TAPS4_TARGETS): taps4-%: taps4-src
 # the derivative's own
 taps4-check-floorplan: taps4-src
 	+$(TAPS4_MAKE) check-floorplan PLACED_DEF=$(TAPS4_DIR)/layout/6_final.def
+
+# Spare groups of the routed derivative, as a document of the hand-off
+doc/spare_groups.rst: $(TAPS4_DIR)/reports/spare_groups.txt scripts/spare_table.py
+	python3 scripts/spare_table.py --report $< --kind document > $@
+

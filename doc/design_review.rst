@@ -361,5 +361,68 @@ IR drop near 0.8%, twelve bench runs and CI near 1,120 s.
      - low
      - The lock is copied in the first landing after each change of it.
      - CI's ``lock`` check of every configuration
-     - the four-tap limits were copied in commit 11c15e1, and ``lock``
-       passes; the outline goal is not yet in the locked file
+     - passes: the four-tap limits were copied in commit 11c15e1 and, with
+       the outline goal, in commit ef140a2; ``lock`` passes for every
+       configuration
+
+
+Release 2.0 closure and release 2.1
+-----------------------------------
+
+The plan's sections on the closure of release 2.0 (outline goal, spare
+cells, release) and on release 2.1 (the ALERTS summary bit as a metal-only
+ECO on release 2.0) were reviewed once, against the requirements, the plan,
+the landed sources, make files and records, and the sign-off command's
+help. Three findings were shown with a failing case (SP-1, SP-2 and SP-3),
+and the plan was changed for each. The same review found sound: the ANY read
+path (the control read register of bit 16 exists for STATUS and loads on
+the same access as bits 7:0, and the read crosses through the existing
+crossing, so ANY adds no register or crossing and follows the reset and
+write rules of 1.1), the spare area (about 60 groups of about 111 um2, 0.12%
+of the core, utilization near 46.1%, the die within the locked goal, far
+under the cell ceiling), and the frozen keep names and the figures of the
+2.1 targets. SP-1 and the 2.1 part of SP-2 belong to release 2.1 and are
+added with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SP-2 (2.0 part)
+     - The 2.0 router runs sound met1 over the spares' open outputs, so a
+       later fix that uses a spare must move those wires, and a target of
+       60 rerouted nets, which counts only the new and re-pinned nets, is
+       missed before any hold buffer.
+     - medium
+     - The 2.0 routing keeps other nets' met1 off the spares' outputs, by a
+       small blockage over each that the ECO lifts.
+     - the blockages over the spare outputs, shown in the run record
+       Release 2.0, the four-tap derivative
+     - passes: 638 met1 blockages of 0.6 um, one on each open output, in
+       the routed layout, held by the floorplan check; the router leaves 0
+       markers
+   * - SP-3
+     - Spare flops kept out of the chains contradict the flow, which swaps
+       every flop to its scan twin and stitches every scan flop. Put in
+       after the swap as plain flops they lack scan pins, so a later fix
+       that uses one adds a functional flop that no chain reaches, and full
+       scan is lost. The scan checks are the project's own, not the
+       sign-off command's.
+     - medium
+     - The spare groups go in before the scan swap, so their flops are
+       swapped and stitched like every other flop, with the data input tied
+       low, the reset inactive and the clock on ``clk``. A later fix
+       rewires data and output only.
+     - the 2.0 scan simulation through every chain with the spare flops,
+       the chain balance in the floorplan check, and the 2.0 ``equiv``,
+       ``rtl`` and ``lvs`` checks
+     - passes: 58 spare flops in 8 chains of 1,566 to 1,568 flops, scan
+       simulation and floorplan check pass, and ``equiv``, ``rtl`` and
+       ``lvs`` pass on the first spare layout (commit ea62080)
+

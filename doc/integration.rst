@@ -432,6 +432,148 @@ the sign-off's slack at every endpoint within 0.1 ps, as for 1.0. Power
 not signed off: one target of the ECO, on the number of rerouted nets, is
 missed (run record Release 1.1 ECO).
 
+Release 2.0
+===========
+
+Release 2.0 is the four-tap configuration with nine SRAMs and the function
+of release 1.1. It is a new layout, so the chip sees another outline,
+other pin places and other macro places, while the port names,
+directions, layers, edges and order, the port budgets and the constraints
+stay those of 1.0. ``make views`` builds its hand-off set into
+``build/4tap/handoff`` with the same files as the 1.0 set and a manifest of
+its own, and its IHP reference netlist is the patched RTL at four taps. The
+figures below are those of its release run (run record Release 2.0, the
+four-tap derivative).
+
+The die is 2891.10 um by 1933.92 um (5.591 mm2) and the core 2870.86 um by
+1912.16 um, set in from the die by 10.12 um on the west and 10.88 um on the
+south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 60
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Difference from 1.0
+   * - west
+     - 187, met3
+     - 466.82 to 989.74
+     - the sample stream starts 41.5 um further north
+   * - east
+     - 172, met3
+     - 466.82 to 979.54
+     - the alert stream starts 41.5 um further north
+   * - north
+     - 83, met2
+     - 160.77 to 387.09
+     - 59.3 um further east, centred on the wider APB corner
+   * - south
+     - 20, met2
+     - 559.13 to 2786.45
+     - spread along the wider south row
+
+The macros stand in two rows facing the central channel (lower-left and
+upper-right corners in um from the die's south-west corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 30 30
+
+   * - Macro
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_hist[0]``
+     - R0
+     - 50.14, 51.80
+     - 529.92, 449.30
+   * - ``u_hist[1]``
+     - R0
+     - 590.18, 51.80
+     - 1069.96, 449.30
+   * - ``u_hist[2]``
+     - R0
+     - 1130.22, 51.80
+     - 1610.00, 449.30
+   * - ``u_prev``
+     - R0
+     - 1670.26, 51.80
+     - 2150.04, 449.30
+   * - ``u_pp_r0``
+     - R0
+     - 2210.30, 51.80
+     - 2690.08, 449.30
+   * - ``u_pp_r1re``
+     - MX
+     - 537.74, 1484.30
+     - 1017.52, 1881.80
+   * - ``u_pp_r1im``
+     - MX
+     - 1077.78, 1484.30
+     - 1557.56, 1881.80
+   * - ``u_prfa``
+     - MX
+     - 1617.82, 1484.30
+     - 2097.60, 1881.80
+   * - ``u_vmap`` (512x32)
+     - MX
+     - 2157.86, 1463.60
+     - 2840.96, 1880.14
+
+Software sees two differences. The taps field of STATUS reads 4, and
+``n_pulses`` accepts 6 to 64 (T + 2 with T = 4), so a write of 5 is refused
+with ``pslverr`` (interface specification, Parameter registers).
+
+The block holds 58 groups of spare cells for a later metal-only fix, 754
+cells or 1.2% of the placed cells, in the channel where the logic is dense.
+Each group has two inverters, two NAND2, two NOR2, an AOI21, an OAI21, a
+MUX2, an XOR2 and a buffer of drive 2, one scan flop with reset and a tie
+cell. Their inputs are tied, their outputs are open under a small met1
+blockage, and the flops sit in the scan chains on the ``clk`` tree. The
+names and places are listed in Crocoite-PWS release 2.0 spare groups. A
+metal-only fix rewires them in mcon and met1 to met4 and leaves every base
+layer as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func
+     - ss, 1.60 V, 100 C
+     - +0.623
+     - +0.450
+   * - func
+     - tt, 1.80 V, 25 C
+     - +4.042
+     - +0.248
+   * - func
+     - ff, 1.95 V, -40 C
+     - +4.966
+     - +0.150
+   * - shift
+     - ss, 1.60 V, 100 C
+     - +20.115
+     - +0.450
+   * - shift
+     - tt, 1.80 V, 25 C
+     - +22.206
+     - +0.248
+   * - shift
+     - ff, 1.95 V, -40 C
+     - +23.026
+     - +0.150
+
+The workload bench draws 154.5 mW at tt (1.0: 143.3 mW), of which the nine
+SRAMs take 74.2 mW and the clock 19.5 mW. The static IR drop is 13.5 mV on
+``VDD`` and 13.4 mV on ``VSS``. The block has 61,610 placed cells at 47.2%
+utilization. The port skew at ss is 0.186 ns and the worst clock-pin slew
+125.8 ps at tt.
+
 What the chip must provide
 ==========================
 

@@ -289,3 +289,19 @@ the same in both. The table lists what differs.
      - the project's own models of the two macros, which print nothing on a
        read, for the bench and the sign-off's gate-level runs
      - the kit's sky130 models print a line on every read
+
+Release 2.0
+===========
+
+Release 2.0 builds the same wrappers at four taps, so both kits get a ninth
+instance, ``u_hist[2].u_mem.g_256.u_macro`` (notch history, 256 x 32), with
+the same macro as the other history memories: ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+on IHP and ``sky130_sram_1kbyte_1rw1r_32x256_8`` on sky130. No clock cell,
+constraint or view changes. The sky130 layout adds spare cells, which only
+the sky130 build has: 754 cells of ordinary library types (``inv_2``,
+``nand2_2``, ``nor2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``,
+``buf_2``, ``sdfrtp_2`` and the tie cell ``conb_1``), listed in Crocoite-PWS
+release 2.0 spare groups. A later port need not copy them, since they hold
+no function. The IHP reference of release 2.0 is the patched RTL at four
+taps, and its results are in the run record Release 2.0, the four-tap
+derivative.
