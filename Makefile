@@ -228,8 +228,10 @@ for check in $(5); do \
 done
 endef
 
+# The derivative's bench cases come before its sign-off, whose bench reads
+# them while the own checks run beside it.
 .PHONY: signoff
-signoff: layout views eco-layout eco-views taps4-layout taps4-views
+signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src
 	@failed=0; \
 	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
