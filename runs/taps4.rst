@@ -642,3 +642,23 @@ places were not changed. Every own check of the derivative passed on this
 layout, the start check included (section Own checks), and the hand-off
 SDC reproduce the sign-off's slack within 0.1 ps.
 
+Release run of commit 19f6120
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release run with the spares (``make signoff SIGNOFF_FLAGS=--record``
+on an empty build of commit 19f6120, 101 minutes) gave release 1.0 SIGNOFF
+PASS and release 1.1 SIGNOFF OPEN (only ``nets_rerouted``, 607 against 520),
+as at their releases, and every own check of the three releases passed. The
+derivative's sign-off failed in ``bench``::
+
+    FAIL  bench        15 of 16 items passed, 12 s
+            fail run/test=apb_resets,then=alerts: BENCH FAIL: 1 errors, first at cycle 0: cannot open build/4tap/src/tb/../tests/cases/alerts.exp
+
+The derivative's bench cases are made by the first own check that needs
+them, and make signoff starts the sign-off command beside the own checks.
+Here the case generator was rewriting the cases while the sign-off's bench
+read them. In the release run of commit 7e4a00a the bench had started after
+the generator ended. ``make signoff`` now builds the cases (``taps4-src``)
+before any sign-off starts (commit f97b7c0), and the release run was made
+again from an empty build.
+
