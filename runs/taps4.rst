@@ -657,8 +657,8 @@ derivative's sign-off failed in ``bench``::
 The derivative's bench cases are made by the first own check that needs
 them, and make signoff starts the sign-off command beside the own checks.
 Here the case generator was rewriting the cases while the sign-off's bench
-read them. In the release run of commit 7e4a00a the bench had started after
-the generator ended. ``make signoff`` now builds the cases (``taps4-src``)
+read them. The release run of commit 7e4a00a had the same order and
+passed, so the outcome depended on timing. ``make signoff`` now builds the cases (``taps4-src``)
 before any sign-off starts (commit f97b7c0), and the release run was made
 again from an empty build.
 
