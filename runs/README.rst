@@ -292,3 +292,30 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 58,134 and 60,809 placed
+   * - `release 2.0 <taps4.rst>`_, spare groups, first layout (blockage over the whole output pin)
+     - before 87d4b81 (that version of the stage was not committed)
+     - GDS
+     - +0.424 (layout tool)
+     - 0
+     - +0.141 (layout tool)
+     - 2 / 0 / 3 (global route)
+     - 635 router markers
+     - 61,703, 47.3%
+   * - `release 2.0 <taps4.rst>`_, spare groups, 0.6 um blockages, trial and whole sign-off
+     - ea62080
+     - GDS; equiv, rtl, lvs; whole sign-off fails only record
+     - +0.623
+     - 0
+     - +0.150
+     - 2 / 0 / 3 (global route)
+     - 0 (sign-off)
+     - 61,610, 47.2%
+   * - `release run <taps4.rst>`_, releases 1.0, 1.1 and 2.0
+     - 19f6120
+     - 1.0 PASS, 1.1 OPEN; 2.0 bench read its cases while they were written
+     - +0.765, +0.328, +0.623
+     - 0
+     - +0.150, +0.143, +0.150
+     - 0
+     - 0 (sign-off)
+     - 57,868, 58,134 and 61,610 placed
