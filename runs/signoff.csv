@@ -18,19 +18,19 @@ crocoite_pws,wire_length_um,2.99878e+06
 crocoite_pws_4tap,bench_cycles,77916
 crocoite_pws_4tap,bench_pulse_cycles,256
 crocoite_pws_4tap,bench_refl_latency,2
-crocoite_pws_4tap,cell_area_um2,716770
+crocoite_pws_4tap,cell_area_um2,724201
 crocoite_pws_4tap,core_area_um2,5.48954e+06
 crocoite_pws_4tap,die_area_um2,5.59116e+06
-crocoite_pws_4tap,excepted_endpoints,178
+crocoite_pws_4tap,excepted_endpoints,182
 crocoite_pws_4tap,exceptions,12
-crocoite_pws_4tap,hold_slack_ns,0.149991
+crocoite_pws_4tap,hold_slack_ns,0.150236
 crocoite_pws_4tap,max_delays_ns,12.5
 crocoite_pws_4tap,period_ns,12.5
-crocoite_pws_4tap,power_mw,154.278
-crocoite_pws_4tap,setup_slack_ns,0.474753
+crocoite_pws_4tap,power_mw,154.517
+crocoite_pws_4tap,setup_slack_ns,0.623151
 crocoite_pws_4tap,synth_cells,53282
-crocoite_pws_4tap,timed_endpoints,53906
-crocoite_pws_4tap,wire_length_um,3.17103e+06
+crocoite_pws_4tap,timed_endpoints,54026
+crocoite_pws_4tap,wire_length_um,3.19973e+06
 crocoite_pws_eco,bench_cycles,65605
 crocoite_pws_eco,bench_pulse_cycles,256
 crocoite_pws_eco,bench_refl_latency,2

@@ -1,6 +1,37 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0, 1.1 and 2.0, commit f97b7c0
+-----------------------------------------
+
+The release run of commit f97b7c0 (``make signoff SIGNOFF_FLAGS=--record``
+on an empty ``build/``, in a fresh clone) built the 1.0 layout, the 1.1 ECO
+on it, the four-tap derivative with its spare groups from synthesis to GDS
+and the three hand-off sets, then ran each configuration with its own
+checks, 104 minutes in all, and make returned 0. It is the release run of
+release 2.0.
+
+* Release 1.0: SIGNOFF PASS, 29 checks, figures unchanged (setup +0.765 ns,
+  hold +0.150 ns), every own check passed.
+* Release 1.1: SIGNOFF OPEN as at its release, ``nets_rerouted`` 607
+  against at most 520 (signoff/pending), figures unchanged, every own check
+  passed.
+* Release 2.0: SIGNOFF PASS, 29 checks with the outline goal, setup +0.623
+  ns at ss, hold +0.150 ns at ff, 61,610 placed cells with 754 spares,
+  47.2%, IR drop 0.75%, mutants 30 of 30 and 20 of 20. Every own check
+  passed, the start check at four taps and the floorplan check with the
+  spares among them.
+
+Only the derivative's figures changed in runs/signoff.csv. ::
+
+    SIGNOFF PASS crocoite_pws: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN crocoite_pws_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS crocoite_pws_4tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run before it, of commit 19f6120, failed the derivative's bench on a
+race with the case generator (runs/taps4.rst).
+
 Releases 1.0, 1.1 and 2.0, commit 7e4a00a
 -----------------------------------------
 

@@ -662,3 +662,31 @@ passed, so the outcome depended on timing. ``make signoff`` now builds the cases
 before any sign-off starts (commit f97b7c0), and the release run was made
 again from an empty build.
 
+Release run of commit f97b7c0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit f97b7c0 (``make signoff SIGNOFF_FLAGS=--record``
+on an empty build, 104 minutes, make returned 0) gave release 2.0 SIGNOFF
+PASS on signoff/crocoite_pws_4tap.toml with the outline goal, with the
+figures of the spare layout above unchanged, and every own check passed.
+Releases 1.0 and 1.1 gave their verdicts as at their releases. This is the
+release run of release 2.0 (runs/signoff.rst). ::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1834 s
+    PASS  lvs          11 of 11 items passed, 1044 s
+    SIGNOFF PASS crocoite_pws_4tap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    note: spares: 58 groups, 754 cells, 1.22% of 61610 standard cells without taps and fill
+    floorplan check: 0 failures
+    PASS RTL with the start check: all 12 runs
+      FAIL RTL without the PRF B hold: 1 of 12 runs (backpressure)
+    rejected stream_in without the PRF B hold
+    build/4tap/proofs/start/no_hold/backpressure.log
+
+The last line is the log in which the bound check fired.
+
+.. image:: taps4_routed_f97b7c0.png
+   :width: 560
+   :alt: the routed four-tap layout of the release run with its spare groups
+         in the channel
+
