@@ -319,3 +319,12 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 58,134 and 61,610 placed
+   * - `release run <signoff.rst>`_, releases 1.0, 1.1 and 2.0 (release run of 2.0)
+     - f97b7c0
+     - GDS and whole sign-off of all three: PASS, OPEN (as released), PASS
+     - +0.765, +0.328, +0.623
+     - 0
+     - +0.150, +0.143, +0.150
+     - 0
+     - 0 (sign-off)
+     - 57,868, 58,134 and 61,610 placed
