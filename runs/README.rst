@@ -310,7 +310,7 @@ first column.
      - 2 / 0 / 3 (global route)
      - 0 (sign-off)
      - 61,610, 47.2%
-   * - `release run <taps4.rst>`_, releases 1.0, 1.1 and 2.0
+   * - `release run of 19f6120 <taps4.rst>`_, releases 1.0, 1.1 and 2.0
      - 19f6120
      - 1.0 PASS, 1.1 OPEN; 2.0 bench read its cases while they were written
      - +0.765, +0.328, +0.623
@@ -319,7 +319,7 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 58,134 and 61,610 placed
-   * - `release run <signoff.rst>`_, releases 1.0, 1.1 and 2.0 (release run of 2.0)
+   * - `release run of f97b7c0 <signoff.rst>`_, releases 1.0, 1.1 and 2.0 (release run of 2.0)
      - f97b7c0
      - GDS and whole sign-off of all three: PASS, OPEN (as released), PASS
      - +0.765, +0.328, +0.623
