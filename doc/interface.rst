@@ -485,7 +485,8 @@ These registers are not banked.
      - see below
      - RO, W1C
      - 0
-     - alert bit and sticky raise flag of each sector
+     - alert bit and sticky raise flag of each sector, and whether any alert
+       is set
    * - 0x014
      - SLOTS
      - 31:0
@@ -561,9 +562,10 @@ These registers are not banked.
        an open block
 
 ALERTS has the alert bit of each sector in bits 7:0 and, from release 1.1, a
-sticky RAISED flag for each sector in bits 15:8. The flight-warning software
-polls ALERTS at its own rate, so an alert that is raised and cleared between
-two reads is seen only in RAISED.
+sticky RAISED flag for each sector in bits 15:8. From release 2.1, bit 16 (ANY)
+is set while any alert bit is set, so that software can test for an alert with
+one bit. The flight-warning software polls ALERTS at its own rate, so an alert
+that is raised and cleared between two reads is seen only in RAISED.
 
 .. list-table:: ALERTS fields
    :header-rows: 1
@@ -585,6 +587,12 @@ two reads is seen only in RAISED.
      - 0
      - bit 8 + s is set whenever the alert of sector s rises from 0 to 1
        (release 1.1)
+   * - 16
+     - ANY
+     - RO
+     - 0
+     - 1 when any of bits 7:0 is 1 in the same read, 0 otherwise
+       (release 2.1)
 
 RAISED bit 8 + s is set at the same ``clk`` edge at which the tracker sets
 alert bit s from 0 to 1, so no read returns a newly raised alert bit without
@@ -598,6 +606,17 @@ is in the core domain.
 For example, with sector 2 raised and cleared between two reads, the second
 read returns 0x00000400. A write of 0x00000400 then clears bit 10, and the next
 read returns 0 unless sector 2 was raised again in between.
+
+ANY is formed from the alert bits that the same read returns, so a read never
+shows ANY out of step with bits 7:0, and it does not look at RAISED. It is
+read-only. A write to ALERTS leaves it alone and still ends with
+``pslverr = 0``. ``rst_n`` clears the alert bits and with them ANY, so the
+first read after a core reset returns 0 in bit 16. ``presetn`` alone leaves the
+alert bits and ANY as they were.
+
+For example, in release 2.1 a read with sector 2 raised and its RAISED bit
+still set returns 0x00010404. Once the tracker has cleared the alert of sector
+2, with RAISED still set and no other alert, the read returns 0x00000400.
 
 A slot's beam in SLOTS is meaningful only while its valid bit in STATUS is set.
 The beam fields are not reset.
