@@ -193,6 +193,7 @@ check-floorplan:
 -include density.mk
 -include eco.mk
 -include taps4.mk
+-include any.mk
 
 # The hand-off sets of releases 1.1 and 2.0 beside that of 1.0, from the
 # first make
