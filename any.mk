@@ -63,3 +63,32 @@ ANY_SOURCE_CHECKS = any-ihp-timing any-ihp-sim any-start-check
 
 $(ANY_SOURCE_CHECKS): any-%: any-src
 	+$(ANY_MAKE) $*
+
+# Bench faults: copies whose ANY is wrong, which the bench must fail in its
+# check of every ALERTS read
+ANY_FAULT_DIR = $(ANY_DIR)/faults
+
+# $(call any_bench,SOURCE,LABEL,WORK): the bench of the patched copy on the
+# RTL of another copy
+ANY_SRAM_MODELS = $(SRAM_MACROS:%=$(ANY_SRC)/tb/models/%.v)
+any_bench = python3 scripts/bench_cases.py --sim '$(call SIM_RUN,tb_crocoite)' --define $(KIT_DEFINES) \
+    --source $(KIT_MODELS) $(ANY_SRAM_MODELS) $(patsubst $(ANY_SRC)/%,$(1)/%,$(ANY_RTL_SOURCES)) $(ANY_SRC)/tb/tb_crocoite.sv \
+    --design $(ANY_DESIGN) --cases $(ANY_SRC)/tests/cases --label "$(2)" --work $(3)
+
+# $(call any_fault,VARIANT,NAME,REPORT)
+define any_fault
+@mkdir -p $(ANY_DIR)/reports
+python3 scripts/any_fault.py --source $(ANY_SRC) --variant $(1) --output $(ANY_FAULT_DIR)/$(1)/src
+$(expect_fail) --name "$(2)" --log $(ANY_FAULT_DIR)/$(1).txt \
+    --expect '^FAIL ' --expect 'ANY is [01] with alert bits' -- \
+    $(call any_bench,$(ANY_FAULT_DIR)/$(1)/src,RTL with $(2),$(ANY_FAULT_DIR)/$(1)/run) \
+    2>&1 | tee $(ANY_DIR)/reports/$(3); test $${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: any-bench-fault any-late-fault
+
+any-bench-fault: any-src
+	$(call any_fault,raised,ANY taken from the RAISED bits,bench_fault.txt)
+
+any-late-fault: any-src
+	$(call any_fault,read-late,ANY one read late,late_fault.txt)
