@@ -328,3 +328,12 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 58,134 and 61,610 placed
+   * - `release 2.1 function <any_function.rst>`_, patched copy, bench, IHP reference
+     - 9e43ad0
+     - synthesis; bench, coverage and mutants of the sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,467 synthesized
