@@ -87,8 +87,8 @@ configuration whose ``deriv`` names ``build/any`` (``signoff run ...
 Coverage is 100% of 1,028 lines and 429 branches. The default draw caught
 30 of 30 mutants and 20 of 20 in control logic. A second draw (``--seed 2``)
 caught 30 of 30 and 19 of 20. Its survivor is mutant 102 in ``dwell_end``
-(``state_q == IDLE`` stuck at 1), the one that runs/mutants_seed2.rst shows
-unreachable by legal stimulus. Neither draw put a mutant on the ANY line, so
+(``state_q == IDLE`` stuck at 1), which "Mutants of a second draw" (section
+Mutant 102) shows unreachable by legal stimulus. Neither draw put a mutant on the ANY line, so
 the faults below stand in for it.
 
 Bench faults
