@@ -178,7 +178,7 @@ ci-flow: $(REPORT_DIR)/ci_checks.txt
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(LAYOUT_DIR)/3_2_scan_stitch.def
 
 FLOORPLAN_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
-spare_option = $(if $(filter yes,$(SPARE_CELLS)), --spares $(REPORT_DIR)/spare_groups.txt)
+spare_option = $(if $(filter yes,$(SPARE_CELLS)), --spares $(REPORT_DIR)/spare_groups.txt)$(if $(SPARES_USED), --spares-used $(SPARES_USED))
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_START_DEF) \
 	    --config flow/config.mk \
@@ -194,19 +194,22 @@ check-floorplan:
 -include eco.mk
 -include taps4.mk
 -include any.mk
+-include any_checks.mk
+-include flow/spare_eco.mk
 
-# The hand-off sets of releases 1.1 and 2.0 beside that of 1.0, from the
-# first make
+# The hand-off sets of releases 1.1, 2.0 and 2.1 beside that of 1.0, from
+# the first make
 ifndef LAYOUT_FROZEN
 ifndef DERIVATIVE
-views: eco-views taps4-views
+views: eco-views taps4-views any-views
 endif
 endif
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks, for release 1.0, for
-# release 1.1, the ECO on the 1.0 layout, and for release 2.0, the four-tap
-# derivative. The configurations name files
+# release 1.1, the ECO on the 1.0 layout, for release 2.0, the four-tap
+# derivative, and for release 2.1, the metal-only change on the 2.0 layout.
+# The configurations name files
 # under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
 # Every part runs, and the target fails if any did.
@@ -232,11 +235,12 @@ endef
 # The derivative's bench cases come before its sign-off, whose bench reads
 # them while the own checks run beside it.
 .PHONY: signoff
-signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src
+signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src any-layout any-views any-src
 	@failed=0; \
 	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
+	$(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
 	exit $$failed
 
 clean:

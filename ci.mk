@@ -22,13 +22,19 @@ SIGNOFF_ECO_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ECO_CONFIG
 SIGNOFF_4TAP_CONFIG = signoff/crocoite_pws_4tap.toml
 SIGNOFF_4TAP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_4TAP_CONFIG) -D deriv=$(TAPS4_DIR) -j $(CI_CORES)
 
+# Release 2.1: the description and bench of its patched copy. Its layout is
+# a change of the routed 2.0 layout, which CI does not build.
+SIGNOFF_ANY_CONFIG = signoff/crocoite_pws_4tap_eco.toml
+SIGNOFF_ANY_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ANY_CONFIG) -D any=$(ANY_DIR) -j $(CI_CORES)
+
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 
 CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan \
-    ci-signoff-4tap ci-flow-4tap ci-early-4tap
+    ci-signoff-4tap ci-flow-4tap ci-early-4tap ci-signoff-any
 
-.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap ci-early-4tap
+.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap ci-early-4tap \
+    ci-signoff-any
 
 # Every step runs, even after a failure, and the run fails if any step did.
 # build/ci/steps.tsv keeps each step's result and wall time.
@@ -71,6 +77,12 @@ ci-early:
 
 ci-signoff-4tap: taps4-src
 	$(SIGNOFF_4TAP_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_4tap
+
+# The model of release 2.1 is tested in its copy, then the sign-off's checks
+# of the copy's description and bench
+ci-signoff-any: any-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ANY_SRC)/model
+	$(SIGNOFF_ANY_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_any
 
 # Synthesis through the stitched scan chains, the flow checks and the
 # floorplan check, as ci-flow does for 1.0

@@ -290,6 +290,18 @@ def check_spares(args, config, design, start, sizes, net_of, fail, notes):
 
     components = design["components"]
     spares = {name: component for name, component in components.items() if name.startswith("spare_")}
+    used = set()
+    if args.spares_used:
+        with open(args.spares_used) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    if len(words) < 2 or words[1] not in spares:
+                        fail("spares", f"{args.spares_used}: '{line.strip()}' names no spare cell of the DEF")
+                        continue
+                    used.add(words[1])
+        if not used:
+            fail("spares", f"{args.spares_used} lists no used spare")
     members = {}
     unlisted = []
     for name, component in sorted(spares.items()):
@@ -373,6 +385,14 @@ def check_spares(args, config, design, start, sizes, net_of, fail, notes):
             near = [rect for rect in blockages if overlap(rect, cell_box)]
             for pin, (direction, rects) in sorted(cells[master]["pins"].items()):
                 net = net_of.get((name, pin))
+                if name in used:
+                    # A used spare drives a net, and its output's blockage is lifted
+                    shapes = [placed_shape(component, sizes, rect) for rect in rects] or [cell_box]
+                    if direction == "OUTPUT" and net is None:
+                        fail("spares", f"the used spare {name} drives no net from {pin}")
+                    if direction == "OUTPUT" and any(overlap(rect, shape) for rect in near for shape in shapes):
+                        fail("spares", f"a met1 blockage still covers the output {name} {pin} of a used spare")
+                    continue
                 if direction == "INPUT" and pin not in ("CLK", "SCD", "SCE"):
                     if net != (high if pin == "RESET_B" else low):
                         untied.append(f"{name} {pin} on {net or 'no net'}")
@@ -408,7 +428,7 @@ def check_spares(args, config, design, start, sizes, net_of, fail, notes):
         fail("spares", f"{len(spares)} spare cells are {share:.2f}% of {len(counted)} standard cells, not "
              f"{SPARE_SHARE[0]:g}% to {SPARE_SHARE[1]:g}%")
     notes.append(f"spares: {len(groups)} groups, {len(spares)} cells, {share:.2f}% of {len(counted)} standard "
-                 "cells without taps and fill")
+                 f"cells without taps and fill{f', {len(used)} of them used' if used else ''}")
 
 
 def check(args):
@@ -582,6 +602,7 @@ def main():
     parser.add_argument("--chains", required=True, help="scan stitch report")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--spares", help="spare-cell report, for layouts with spare cells")
+    parser.add_argument("--spares-used", help="spares that a metal-only change rewired: gate spare ... per line")
     args = parser.parse_args()
     try:
         failures, notes = check(args)
