@@ -31,6 +31,22 @@ crocoite_pws_4tap,setup_slack_ns,0.623151
 crocoite_pws_4tap,synth_cells,53282
 crocoite_pws_4tap,timed_endpoints,54026
 crocoite_pws_4tap,wire_length_um,3.19973e+06
+crocoite_pws_4tap_eco,bench_cycles,77916
+crocoite_pws_4tap_eco,bench_pulse_cycles,256
+crocoite_pws_4tap_eco,bench_refl_latency,2
+crocoite_pws_4tap_eco,cell_area_um2,724201
+crocoite_pws_4tap_eco,core_area_um2,5.48954e+06
+crocoite_pws_4tap_eco,die_area_um2,5.59116e+06
+crocoite_pws_4tap_eco,excepted_endpoints,182
+crocoite_pws_4tap_eco,exceptions,12
+crocoite_pws_4tap_eco,hold_slack_ns,0.150236
+crocoite_pws_4tap_eco,max_delays_ns,12.5
+crocoite_pws_4tap_eco,period_ns,12.5
+crocoite_pws_4tap_eco,power_mw,154.518
+crocoite_pws_4tap_eco,setup_slack_ns,0.623151
+crocoite_pws_4tap_eco,synth_cells,53458
+crocoite_pws_4tap_eco,timed_endpoints,54026
+crocoite_pws_4tap_eco,wire_length_um,3.20051e+06
 crocoite_pws_eco,bench_cycles,65605
 crocoite_pws_eco,bench_pulse_cycles,256
 crocoite_pws_eco,bench_refl_latency,2
