@@ -381,7 +381,7 @@ crossing, so ANY adds no register or crossing and follows the reset and
 write rules of 1.1), the spare area (about 60 groups of about 111 um2, 0.12%
 of the core, utilization near 46.1%, the die within the locked goal, far
 under the cell ceiling), and the frozen keep names and the figures of the
-2.1 targets. SP-1 and the 2.1 part of SP-2 belong to release 2.1 and are
+2.1 targets. SP-1 and the 2.1 part of SP-2 belong to release 2.1 and were
 added with it.
 
 .. list-table::
@@ -425,4 +425,36 @@ added with it.
      - passes: 58 spare flops in 8 chains of 1,566 to 1,568 flops, scan
        simulation and floorplan check pass, and ``equiv``, ``rtl`` and
        ``lvs`` pass on the first spare layout (commit ea62080)
+   * - SP-1
+     - A 2.1 patch put in eco/ is applied by the make files to release 1.1
+       and to the derivative's sources. Sorted before the 1.1 patch it fails
+       to apply and stops the 1.1, 2.0 and 2.1 builds. Sorted after it, the
+       1.1 ECO copies the changed read cone into the 1.0 layout and 2.0 is
+       synthesized with ANY, so neither released database rebuilds and the
+       2.1 change has nothing to do.
+     - serious
+     - The 2.1 RTL, model and bench patches stand in any/, applied by
+       any.mk to a copy of the derivative's patched sources after its own
+       patches, under a stamp of their own. eco/ and taps4/ gain nothing.
+     - ``make -nBk`` of the 1.0, 1.1 and 2.0 targets before and after, the
+       1.0 and 2.0 floorplan and final DEF checksums, and the verdicts of
+       ``make signoff``
+     - passes: the commands of every 1.0, 1.1 and 2.0 target are the same
+       as at commit 1b0abe0 (only ``views``, ``signoff`` and ``ci`` gain
+       their 2.1 parts), and the DEF checksums are equal (run records
+       Release 2.1 function and Release 2.1, metal-only change)
+   * - SP-2 (2.1 part)
+     - A target of 60 rerouted nets counts only the new and re-pinned nets.
+       In every 1.1 layout the sign-off counted 20 to 23 nets beyond the
+       ECO's own count, and held wires shut in new pins.
+     - medium
+     - The target is at most 70 nets: the new and re-pinned nets, about 23
+       counted beyond the change's own count, about one per spare used, and
+       a fifth of margin, with the count checked against the 2.0 netlist
+       before the first routing.
+     - ``nets_rerouted`` in the goals of the 2.1 configuration, and the
+       net classes of the run record Release 2.1, metal-only change
+     - passes: 20 nets read from the 2.0 netlist before the routing, 20
+       counted by the sign-off (8 new, 12 re-pinned), none beyond, and no
+       held wire let go
 

@@ -574,6 +574,30 @@ SRAMs take 74.2 mW and the clock 19.5 mW. The static IR drop is 13.5 mV on
 utilization. The port skew at ss is 0.186 ns and the worst clock-pin slew
 125.8 ps at tt.
 
+Release 2.1
+===========
+
+Release 2.1 adds ANY, bit 16 of ALERTS, which reads 1 when any alert bit
+(7:0) is 1 in the same read (interface specification, Control and status).
+It is read-only: a write leaves it alone and ends with ``pslverr`` low, as
+for the rest of ALERTS. ``rst_n`` clears the alert bits and so ANY, and
+``presetn`` alone leaves them.
+
+The change is made in metal on the routed layout of release 2.0, with
+eight of its spare cells (four NOR2, two NAND2, an OAI21 and a MUX2 in the
+groups ``spare_30`` and ``spare_36``, next to the alert tracker and the
+register file's read path). The chip therefore sees exactly the 2.0 block:
+the same outline, pins, pin order, macro and cell places, clock tree and
+base layers (diffusion, poly, licon, li1, wells, implants and fill). Only
+mcon, met1 to met4 and their vias differ, on 20 nets. The 2.0 figures
+above hold for 2.1 as well, because the new path has several
+nanoseconds of setup slack and more than 0.3 ns of hold slack at every
+corner. ``make views`` builds its hand-off set into ``build/any/handoff``
+with the same files as the 2.0 set and a manifest of its own, and its IHP
+reference netlist is synthesized from the patched RTL. The groups that the
+change used are no longer whole, so a later fix should draw on the other
+56 groups first (Crocoite-PWS release 2.0 spare groups).
+
 What the chip must provide
 ==========================
 

@@ -305,3 +305,12 @@ release 2.0 spare groups. A later port need not copy them, since they hold
 no function. The IHP reference of release 2.0 is the patched RTL at four
 taps, and its results are in the run record Release 2.0, the four-tap
 derivative.
+
+Release 2.1
+===========
+
+Release 2.1 adds ANY, bit 16 of ALERTS, as one line of the register file's
+read mux. A port rebuilds it from the RTL like any other change. On
+sky130 it was made in metal with spare cells of the 2.0 layout, which a
+port to IHP does not have or need. The IHP reference of release 2.1 is the
+patched RTL, and its results are in the run record Release 2.1 function.
