@@ -337,3 +337,21 @@ first column.
      - n/a
      - n/a
      - 53,467 synthesized
+   * - `release 2.1 <any_layout.rst>`_, metal-only change, first whole sign-off
+     - 8a03e58
+     - GDS; sign-off fails frozen (exceptions match no change) and record
+     - +0.623
+     - 0
+     - +0.150
+     - 0
+     - 0 (sign-off)
+     - 61,610 placed, 8 spares used
+   * - `release 2.1 <any_layout.rst>`_, netlist kept, second whole sign-off
+     - 37c888d
+     - GDS; SIGNOFF PASS, 20 nets rerouted, no cell changed
+     - +0.623
+     - 0
+     - +0.150
+     - 0
+     - 0 (sign-off)
+     - 61,610 placed, 8 spares used
