@@ -355,3 +355,12 @@ first column.
      - 0
      - 0 (sign-off)
      - 61,610 placed, 8 spares used
+   * - `release run of 7ab2909 <signoff.rst>`_, releases 1.0, 1.1, 2.0 and 2.1 (release run of 2.1)
+     - 7ab2909
+     - GDS and whole sign-off of all four: PASS, OPEN (as released), PASS, PASS
+     - +0.765, +0.328, +0.623, +0.623
+     - 0
+     - +0.150, +0.143, +0.150, +0.150
+     - 0
+     - 0 (sign-off)
+     - 57,868, 58,134, 61,610 and 61,610 placed

@@ -1,6 +1,39 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0, 1.1, 2.0 and 2.1, commit 7ab2909
+----------------------------------------------
+
+The release run of commit 7ab2909 (``make signoff`` on an empty
+``build/``, in a fresh clone, without ``--record``, so that the record
+check compared every figure with runs/signoff.csv) built the 1.0 layout,
+the 1.1 ECO, the 2.0 derivative with its spares, the 2.1 metal-only change
+on it and the four hand-off sets, then ran each configuration with its own
+checks, 166 minutes in all, and make returned 0. It is the release run of
+release 2.1.
+
+* Release 1.0: SIGNOFF PASS, figures as recorded.
+* Release 1.1: SIGNOFF OPEN as at its release (``nets_rerouted`` 607
+  against at most 520, signoff/pending).
+* Release 2.0: SIGNOFF PASS, figures as recorded.
+* Release 2.1: SIGNOFF PASS, 31 checks, frozen (ports, netlist, pins, pin
+  order, outline, placement, base layers, clock tree) passing with 0 cells
+  added, removed, moved or resized and 20 nets rerouted, setup +0.623 ns,
+  hold +0.150 ns. Every own check passed, the floorplan check with the
+  used spares, the exception list and both ANY faults among them.
+
+The 1.0, 1.1 and 2.0 floorplan and final DEFs are byte-equal to those of
+the release run of commit f97b7c0 (sha256 of 2.0 ``6_final.def``
+5d5a3fcceaf9..., of 1.0 ``6_final.def`` 65977d838f13...). ::
+
+    SIGNOFF PASS crocoite_pws: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN crocoite_pws_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS crocoite_pws_4tap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       9 of 9 items passed, 405 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS crocoite_pws_4tap_eco: 31 passed; not applicable: rebuilt, levels, faults
+
 Releases 1.0, 1.1 and 2.0, commit f97b7c0
 -----------------------------------------
 
