@@ -13,3 +13,8 @@ SIM_RUN = $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --top $(1)
 SIM_GATE_FLAGS = -nospecify
 
 SIM_VERSION = $(shell $(SIM_TOOL) --version 2>/dev/null)
+
+# $(call SIM_DUMP_RUN,TOP): SIM_RUN with every signal of the run, arrays
+# included, dumped as VCD to DUMP_FILE, which the scripts replace as they do
+# FILE_LIST
+SIM_DUMP_RUN = $(call SIM_RUN,$(1)) -vcd DUMP_FILE +vcd_arrays
