@@ -195,6 +195,7 @@ check-floorplan:
 -include taps4.mk
 -include any.mk
 -include any_checks.mk
+-include power.mk
 -include flow/spare_eco.mk
 
 # The hand-off sets of releases 1.1, 2.0 and 2.1 beside that of 1.0, from
