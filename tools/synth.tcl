@@ -34,6 +34,12 @@ read_rtl -top [setting SYNTH_TOP] -parameter NOTCH_TAPS=[setting NOTCH_TAPS] {*}
 
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
+# Clock gates of synthesis, for the releases that set a gate cell
+# Their test enables are left tied, and the layout connects them to scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+}
+
 synthesize
 
 # Results
