@@ -68,13 +68,16 @@ $(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
+# The gate cell is passed only where synthesis adds gates, so that the other
+# releases keep their commands and netlists.
+synth_gate_setting = $(if $(filter yes,$(SYNTH_CLOCK_GATING)), SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL))
 SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl $(FLOW_SDC) $(SRAM_LIBS)
-SYNTH_SETTINGS = $(NOTCH_TAPS) $(SYNTH_DONT_USE) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(SYNTH_VERSION)
+SYNTH_SETTINGS = $(NOTCH_TAPS) $(SYNTH_DONT_USE) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF) $(SYNTH_VERSION)$(synth_gate_setting)
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 
 synth_env = SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
     SYNTH_LIBERTY="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff
+    SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIR=/opt/signoff$(synth_gate_setting)
 
 $(NETLIST): $(STAMP_DIR)/synth.sha $(SRAM_LEFS)
 	@mkdir -p $(LOG_DIR)
@@ -120,6 +123,16 @@ LAYOUT_STAGES := $(patsubst 2_2_power_grid,2_2_power_grid 2_2_spare_cells,$(LAYO
 2_2_spare_cells_script = flow/spare_cells.tcl
 2_2_spare_cells_input = $(LAYOUT_DIR)/2_2_power_grid.odb
 2_3_scan_swap_input = $(LAYOUT_DIR)/2_2_spare_cells.odb
+endif
+
+# The gates that synthesis adds come with their test enable tied, so a
+# stage after the scan swap puts it on scan_en, as the swap does for flops.
+ifeq ($(SYNTH_CLOCK_GATING),yes)
+LAYOUT_STAGES := $(patsubst 2_3_scan_swap,2_3_scan_swap 2_4_test_enable,$(LAYOUT_STAGES))
+2_4_test_enable_script = flow/test_enable.tcl
+2_4_test_enable_input = $(LAYOUT_DIR)/2_3_scan_swap.odb
+3_1_global_place_input = $(LAYOUT_DIR)/2_4_test_enable.odb
+floorplan: $(LAYOUT_DIR)/2_4_test_enable.odb
 endif
 
 LAYOUT_SETTINGS = $(NOTCH_TAPS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_STRIP) $(MACRO_GAP) \
@@ -179,10 +192,36 @@ ci-flow: $(REPORT_DIR)/ci_checks.txt
 
 FLOORPLAN_START_DEF ?= $(LAYOUT_DIR)/2_3_scan_swap.def
 spare_option = $(if $(filter yes,$(SPARE_CELLS)), --spares $(REPORT_DIR)/spare_groups.txt)$(if $(SPARES_USED), --spares-used $(SPARES_USED))
+# A layout that must keep the macros of another names its DEF here
+macro_option = $(if $(FLOORPLAN_MACRO_DEF), --macros-from $(FLOORPLAN_MACRO_DEF))
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(FLOORPLAN_START_DEF) \
 	    --config flow/config.mk \
-	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)$(spare_option)
+	    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)$(spare_option)$(macro_option)
+
+# The floorplan check must pass PLACED_DEF as it is, and fail a copy in
+# which one clock gate's test enable is on a tie net, and one in which a
+# macro has moved 10 um from its place in PLACED_DEF.
+FLOORPLAN_FAULT_DIR = $(BUILD)/floorplan_faults
+FLOORPLAN_FAULT_MACRO = u_vmap.g_512.u_macro
+floorplan_check = python3 scripts/check_floorplan.py --start-def $(FLOORPLAN_START_DEF) --config flow/config.mk \
+    --chains $(REPORT_DIR)/scan_chains.txt --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)$(spare_option)
+
+.PHONY: check-floorplan-faults
+check-floorplan-faults:
+	@mkdir -p $(FLOORPLAN_FAULT_DIR) $(REPORT_DIR)
+	python3 scripts/floorplan_fault.py --def $(PLACED_DEF) --output $(FLOORPLAN_FAULT_DIR)/tied_enable.def --tie-enable
+	python3 scripts/floorplan_fault.py --def $(PLACED_DEF) --output $(FLOORPLAN_FAULT_DIR)/moved_macro.def \
+	    --move $(FLOORPLAN_FAULT_MACRO) --by 10
+	{ $(floorplan_check) --def $(PLACED_DEF) --macros-from $(PLACED_DEF) > $(FLOORPLAN_FAULT_DIR)/as_built.txt 2>&1 || \
+	      { cat $(FLOORPLAN_FAULT_DIR)/as_built.txt; echo "FAIL $(PLACED_DEF) fails the floorplan check as it is"; exit 1; }; \
+	  $(expect_fail) --name "clock gate with its test enable tied" --log $(FLOORPLAN_FAULT_DIR)/tied_enable.txt \
+	      --expect '^FAIL clock gates: the test enable of ' -- \
+	      $(floorplan_check) --def $(FLOORPLAN_FAULT_DIR)/tied_enable.def && \
+	  $(expect_fail) --name "$(FLOORPLAN_FAULT_MACRO) moved 10 um" --log $(FLOORPLAN_FAULT_DIR)/moved_macro.txt \
+	      --expect '^FAIL macro places: $(FLOORPLAN_FAULT_MACRO) ' -- \
+	      $(floorplan_check) --def $(FLOORPLAN_FAULT_DIR)/moved_macro.def --macros-from $(PLACED_DEF); \
+	} 2>&1 | tee $(REPORT_DIR)/check_floorplan_faults.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Routing to GDS and the hand-off views; own checks and the IHP reference; CI
 -include flow/route.mk
@@ -197,19 +236,21 @@ check-floorplan:
 -include any_checks.mk
 -include power.mk
 -include flow/spare_eco.mk
+-include lp.mk
 
-# The hand-off sets of releases 1.1, 2.0 and 2.1 beside that of 1.0, from
-# the first make
+# The hand-off sets of releases 1.1, 2.0, 2.1 and 2.2 beside that of 1.0,
+# from the first make
 ifndef LAYOUT_FROZEN
 ifndef DERIVATIVE
-views: eco-views taps4-views any-views
+views: eco-views taps4-views any-views lp-views
 endif
 endif
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks, for release 1.0, for
 # release 1.1, the ECO on the 1.0 layout, for release 2.0, the four-tap
-# derivative, and for release 2.1, the metal-only change on the 2.0 layout.
+# derivative, for release 2.1, the metal-only change on the 2.0 layout, and
+# for release 2.2, the four-tap block with clock gating, a layout of its own.
 # The configurations name files
 # under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
@@ -236,12 +277,14 @@ endef
 # The derivative's bench cases come before its sign-off, whose bench reads
 # them while the own checks run beside it.
 .PHONY: signoff
-signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src any-layout any-views any-src
+signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src any-layout any-views any-src \
+    lp-layout lp-views lp-src
 	@failed=0; \
 	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
+	$(call signoff_release,signoff/crocoite_pws_4tap_lp.toml,$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG),$(LP_OWN_CHECKS),$(LP_OWN_CHECKS_AFTER)); \
 	exit $$failed
 
 clean:

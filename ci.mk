@@ -27,14 +27,19 @@ SIGNOFF_4TAP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_4TAP_CONF
 SIGNOFF_ANY_CONFIG = signoff/crocoite_pws_4tap_eco.toml
 SIGNOFF_ANY_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ANY_CONFIG) -D any=$(ANY_DIR) -j $(CI_CORES)
 
+# Release 2.2: the description and bench of its patched copy, and its flow
+# through the stitched scan chains, in the second make in its own folder
+SIGNOFF_LP_CONFIG = signoff/crocoite_pws_4tap_lp.toml
+SIGNOFF_LP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_LP_CONFIG) -D lp=$(LP_DIR) -j $(CI_CORES)
+
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 
 CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan \
-    ci-signoff-4tap ci-flow-4tap ci-early-4tap ci-signoff-any
+    ci-signoff-4tap ci-flow-4tap ci-early-4tap ci-signoff-any ci-signoff-lp ci-flow-lp
 
 .PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap ci-early-4tap \
-    ci-signoff-any
+    ci-signoff-any ci-signoff-lp ci-flow-lp
 
 # Every step runs, even after a failure, and the run fails if any step did.
 # build/ci/steps.tsv keeps each step's result and wall time.
@@ -90,6 +95,16 @@ ci-flow-4tap: taps4-ci-flow
 
 ci-early-4tap: taps4-design ci-flow-4tap
 	$(SIGNOFF_4TAP_RUN) --early $(EARLY_4TAP_DEF) --out $(BUILD)/signoff/early_4tap
+
+# The model of 2.2 is that of 2.1, which ci-signoff-any tests, so only the
+# sign-off's checks of the copy's description and bench run here
+ci-signoff-lp: lp-src
+	$(SIGNOFF_LP_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_lp
+
+# Synthesis with its clock gates through the stitched scan chains, the flow
+# checks and the floorplan check, which holds every gate's test enable to
+# scan_en
+ci-flow-lp: lp-ci-flow
 
 # Netlist of the stitched layout, for the equivalence check
 $(LAYOUT_DIR)/3_2_scan_stitch.v: $(LAYOUT_DIR)/3_2_scan_stitch.odb

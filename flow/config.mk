@@ -29,6 +29,11 @@ SYNTH_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130
     sky130_fd_sc_hd__dl*
 THREADS ?= 8
 SYNTH_THREADS ?= 4
+# Synthesis adds clock gates only where SYNTH_CLOCK_GATING is yes (release
+# 2.2). They must be of the kind with a test enable, which the layout
+# connects to scan_en.
+SYNTH_CLOCK_GATING ?= no
+CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_1
 
 # Floorplan
 # The core is a 3:2 rectangle sized for 46% starting utilization: SRAMs,

@@ -188,7 +188,8 @@ def read_chains(path):
 
 
 BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
+CLOCK_GATE = re.compile(r"__sdlclkp_\d+$")
 
 
 def buffered_nets(design, net_of, start, forward, depth=15):
@@ -227,6 +228,76 @@ def reaches(design, net_of, port, target, forward):
         return False
     return any(parity == 0 and target in design["nets"][net]["connections"]
                for net, parity in buffered_nets(design, net_of, start, forward))
+
+
+def check_clock_gates(design, net_of, fail, notes):
+    """Every clock gate's test enable is scan_en, through buffers and an even number of inverters.
+
+    Synthesis drives the RTL gates through an inverter pair, and the flow
+    buffers scan_en after placement, so the walk goes back from the pin
+    through both to the port.
+    """
+    components = design["components"]
+    port_net = net_of.get(("PIN", "scan_en"))
+    if port_net is None:
+        fail("clock gates", "the DEF has no net on the scan_en port")
+        return
+    stages = {}
+    for name, component in components.items():
+        if BUFFER.search(component[0]):
+            output = net_of.get((name, "X"))
+        elif INVERTER.search(component[0]):
+            output = net_of.get((name, "Y"))
+        else:
+            continue
+        if output is not None:
+            stages[output] = (name, bool(INVERTER.search(component[0])))
+
+    gates = sorted(name for name, component in components.items() if CLOCK_GATE.search(component[0]))
+    for gate in gates:
+        enable = net_of.get((gate, "SCE"))
+        if enable is None:
+            fail("clock gates", f"the test enable of {gate} is on no net")
+            continue
+        net, inverted, seen = enable, False, set()
+        while net is not None and net != port_net and net not in seen and net in stages:
+            seen.add(net)
+            cell, inverts = stages[net]
+            inverted ^= inverts
+            net = net_of.get((cell, "A"))
+        if net != port_net:
+            stop = f", and the walk back stops at {net}" if net not in (None, enable) else ""
+            fail("clock gates", f"the test enable of {gate} is on {enable}, which is not scan_en or its "
+                 f"buffer tree{stop}")
+        elif inverted:
+            fail("clock gates", f"the test enable of {gate} is scan_en inverted")
+    notes.append(f"clock gates: {len(gates)}, each with its test enable checked against scan_en")
+
+
+def check_macro_places(design, reference_path, sizes, fail, notes):
+    """Every macro stands where it stands in the reference DEF, with the same master and orientation."""
+    reference = read_def(reference_path)
+
+    def macros_of(components):
+        return {name: component for name, component in components.items()
+                if component[0] in sizes and sizes[component[0]][2] == "BLOCK"}
+
+    wanted = macros_of(reference["components"])
+    placed = macros_of(design["components"])
+    if not wanted:
+        fail("macro places", f"{reference_path} holds no macro")
+    for name, before in sorted(wanted.items()):
+        now = placed.get(name)
+        if now is None:
+            fail("macro places", f"{name} of {reference_path} is not in the DEF")
+        elif now[0] != before[0]:
+            fail("macro places", f"{name} is a {now[0]}, but a {before[0]} in {reference_path}")
+        elif now[2:] != before[2:]:
+            fail("macro places", f"{name} stands at ({now[2]:.3f}, {now[3]:.3f}) {now[4]}, not at "
+                 f"({before[2]:.3f}, {before[3]:.3f}) {before[4]} as in {reference_path}")
+    for name in sorted(set(placed) - set(wanted)):
+        fail("macro places", f"{name} is not a macro of {reference_path}")
+    notes.append(f"macro places: {len(wanted)} macros as in {reference_path}")
 
 
 def read_spare_groups(path):
@@ -574,6 +645,13 @@ def check(args):
         if sync_pattern and re.search(sync_pattern, last.replace("\\", "")):
             fail("scan", f"chain {chain} ends on a synchronizer's first stage, {last}")
 
+    # Clock gates
+    check_clock_gates(design, net_of, fail, notes)
+
+    # Macro places
+    if args.macros_from:
+        check_macro_places(design, args.macros_from, sizes, fail, notes)
+
     # Spare cells
     if args.spares:
         check_spares(args, config, design, start, sizes, net_of, fail, notes)
@@ -603,6 +681,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--spares", help="spare-cell report, for layouts with spare cells")
     parser.add_argument("--spares-used", help="spares that a metal-only change rewired: gate spare ... per line")
+    parser.add_argument("--macros-from", help="DEF whose macro places the layout must keep")
     args = parser.parse_args()
     try:
         failures, notes = check(args)
