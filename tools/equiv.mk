@@ -12,6 +12,11 @@ EQUIV_DROP_PORTS = scan_out
 # Every clock of the design description
 EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
+# Lines of a run that the fault targets repeat, and the verdict of a run
+# that ended in a counterexample
+EQUIV_VERDICT_LINES = ^((?:Verdict|equiv): .*)$$
+EQUIV_COUNTEREXAMPLE = ^Verdict: NOT-EQUIVALENT
+
 .PHONY: equiv
 
 # The folder is rebuilt on every run. eqcheck refuses a path through a link
