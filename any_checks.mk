@@ -7,7 +7,8 @@ ANY_FINAL_STAGE = spare_final
 ANY_START = $(TAPS4_DIR)/layout/6_final
 ANY_LAYOUT_MAKE = $(ANY_MAKE) SPARE_CELLS=yes LAYOUT_FROZEN=1 FINAL_STAGE=$(ANY_FINAL_STAGE) SPARE_START=$(ANY_START)
 
-ANY_SECOND_MAKE_CHECKS = any-scan-sim any-xcheck any-equiv-final any-density any-clock-insertion any-lef-pins
+ANY_SECOND_MAKE_CHECKS = any-scan-sim any-xcheck any-equiv-final any-equiv-fault any-density any-clock-insertion \
+    any-lef-pins
 ANY_OWN_CHECKS = $(ANY_SECOND_MAKE_CHECKS) $(ANY_SOURCE_CHECKS) any-check-floorplan any-bench-fault any-late-fault \
     any-except-list
 ANY_OWN_CHECKS_AFTER = any-handoff-timing any-handoff-timing-faults any-risk-paths

@@ -56,6 +56,27 @@ $(REPORT_DIR)/spare_equiv.txt: $(LAYOUT_DIR)/spare_1_rewire.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< 2>&1 | tee $@.new; test $${PIPESTATUS[0]} -eq 0
 	mv $@.new $@
 
+# Equivalence fault: the first NOR2 of the change takes the ALERTS read
+# select on A in place of alert bit 0, so ANY reads 1 on every ALERTS read.
+# The step must reject this copy with a counterexample, and running out of
+# its budget does not count. A wrong alert bit would not do, because the
+# step finds no run that sets an alert bit and ends without an answer.
+SPARE_FAULT_DIR = $(BUILD)/faults/spare_equiv
+SPARE_FAULT_NETLIST = $(SPARE_FAULT_DIR)/spare_1_rewire.v
+SPARE_FAULT_GATE = or_01
+SPARE_FAULT_PIN = A
+SPARE_FAULT_NET = net2644
+
+.PHONY: equiv-fault
+equiv-fault: $(LAYOUT_DIR)/spare_1_rewire.v $(REPORT_DIR)/spares_used.txt
+	@mkdir -p $(REPORT_DIR)
+	{ python3 scripts/spare_netlist_fault.py --netlist $(LAYOUT_DIR)/spare_1_rewire.v --used $(REPORT_DIR)/spares_used.txt \
+	      --gate $(SPARE_FAULT_GATE) --pin $(SPARE_FAULT_PIN) --net '$(SPARE_FAULT_NET)' --output $(SPARE_FAULT_NETLIST) && \
+	  $(expect_fail) --name "$(SPARE_FAULT_GATE) $(SPARE_FAULT_PIN) on $(SPARE_FAULT_NET)" --log $(SPARE_FAULT_DIR)/equiv.txt \
+	      --expect '$(EQUIV_COUNTEREXAMPLE)' --show '$(EQUIV_VERDICT_LINES)' -- \
+	      $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SPARE_FAULT_NETLIST) EQUIV_DIR=$(SPARE_FAULT_DIR)/equiv; \
+	} 2>&1 | tee $(REPORT_DIR)/spare_equiv_fault.txt; test $${PIPESTATUS[0]} -eq 0
+
 # GDS from the final DEF
 $(eval $(call stamp,spare_gds,$(LAYOUT_DIR)/spare_final.def flow/gds_merge.py $(SRAM_LEFS),$(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_GDS)))
 $(SPARE_GDS): $(STAMP_DIR)/spare_gds.sha

@@ -88,16 +88,37 @@ alert flops.
 
 Before routing, the rewired netlist was proved equal to the patched RTL by
 the flow's equivalence step (``build/any/reports/spare_equiv.txt``), which
-the routing stage waits for::
+the routing stage waits for. The proof held ``scan_en`` at 0 and ended
+equivalent, with its certificate accepted (the checker's lines are in
+tools/README.rst, section Equivalence).
 
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-    of mode replace, ... assuming inputs held at constants: scan_en=0 ...
-    equiv: equivalent
+``make any-equiv-fault`` gives the same step a copy of the rewired
+netlist in which the first NOR2 of the OR (``or_01``,
+``spare_36_nor2_2_7``) takes the ALERTS read select ``net2644`` on A in
+place of alert bit 0, so that ANY reads 1 on every ALERTS read. The copy is
+written by scripts/spare_netlist_fault.py, and the target passes only if
+the step ends with a counterexample. Ending without an answer fails it.
+The run on the layout of commit 0db4e4a::
 
-The same step on the unchanged 2.0 netlist, against a scratch copy of the
-RTL with the same line added by hand, gave no answer within its budget
-(inconclusive, 13.5 min), which fails the step. It did not print a counterexample, so this fault run shows only that
-the step does not pass the 2.0 netlist.
+    build/any/faults/spare_equiv/spare_1_rewire.v: or_01 (spare_36_nor2_2_7) A moved from u_alert_tracker.alerts[0] to net2644
+      equiv: not equivalent, see build/any/faults/spare_equiv/equiv/report.json
+    rejected or_01 A on net2644
+
+The counterexample makes ``prdata[16]`` differ after 77 frames, and the
+report names ``spare_36_nor2_2_7`` as the cell to mend (the checker's
+verdict lines are in tools/README.rst). The target takes about 2 minutes
+with 4 threads once the 2.1 layout is built (the equivalence run 109 s),
+so it is one of the 2.1 own checks. With the alert-bit copy below and the
+budget cut to 150 s, the step gave no answer and the target failed.
+
+Earlier, the step on the unchanged 2.0 netlist against a scratch copy of
+the RTL with the same line added by hand gave no answer within its budget
+(13.5 min), which failed the step without a counterexample. A wrong alert
+bit also ends that way. With ``or_01`` B on alert bit 2 in place of bit 1,
+the step found the difference at ``u_registers.control_q[16]`` and named
+the NOR2, but no run from the start that sets an alert bit, and gave no
+answer after 17 minutes. That is why the fault moves the read select,
+which any ALERTS read exercises.
 
 Nets
 ----
@@ -272,11 +293,13 @@ failures, as it must. Then every check passed: the floorplan check (58
 groups, 8 spares used, chains of 1,566 to 1,568 flops), the frozen
 exception list, scan simulation, the four-state run, equivalence of the
 final netlist, density, clock insertion, LEF pins, the IHP reference, the
-start check and both ANY faults.
+start check and both ANY faults. ``make any-equiv-fault`` (section The
+gate change) was added to them later.
 
 Not run
 -------
 
 No spare buffer or routing detour was tried for hold, since no new path
-came near the margin. The equivalence fault above ended without an answer
-rather than a counterexample.
+came near the margin. A spare input on a wrong alert bit still ends
+without an answer in the equivalence step. That fails the step, but gives
+no counterexample, and no other check was given such a netlist.

@@ -587,8 +587,8 @@ build/4tap/trial/whole``) passed every check but ``record``, whose only miss
 is ``excepted_endpoints`` at 182 against the recorded 178. The exceptions
 are the clock-domain ones between ``clk`` and ``pclk`` and the reset
 inputs, and the chains were stitched anew with the spare flops, so a few
-more scan-data pins now lie on a path between the clocks. The endpoints
-were not compared one by one. The release run renews the record.
+more scan-data pins now lie on a path between the clocks. They are named at
+the end of this section. The release run renews the record.
 
 .. list-table::
    :header-rows: 1
@@ -641,6 +641,83 @@ pin slew still well within their limits (0.5 ns and 150 ps), so the spare
 places were not changed. Every own check of the derivative passed on this
 layout, the start check included (section Own checks), and the hand-off
 SDC reproduce the sign-off's slack within 0.1 ps.
+
+The endpoints were compared one by one afterwards. Both layouts were built
+again with ``make taps4-layout THREADS=4 SYNTH_THREADS=4``, the first pass
+in a clone of commit 7e4a00a and the spare layout at commit 0db4e4a, whose
+2.0 ``6_final.def`` is byte-equal to that of the release run. On each,
+``signoff run signoff/crocoite_pws_4tap.toml -D deriv=build/4tap --only
+exceptions`` gave the recorded figure (178 and 182, 15 minutes each). The
+figure is the sum over the exceptions of the endpoints that each one
+matches, in func mode at ss. An OpenROAD session on the sign-off's
+exported database with constraints/func.sdc then listed those endpoints
+with ``find_timing_paths``, from each clock to the other and from
+``rst_n`` and ``presetn``. Each endpoint between the clocks is counted
+twice, by the ``set_max_delay`` and by the ``set_false_path -hold`` of its
+direction, so the figure grew by 4 with 2 endpoints more (89 to 91):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints of each exception
+     - First pass (7e4a00a)
+     - With spares (0db4e4a)
+   * - ``clk`` to ``pclk``
+     - 35
+     - 36
+   * - ``pclk`` to ``clk``
+     - 45
+     - 46
+   * - ``rst_n`` and ``presetn``
+     - 9
+     - 9
+
+Four endpoints are new and two are gone. Every one of them is the scan
+input of the flop after a lockup latch, and no other endpoint changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Path
+     - Driven by
+     - Change
+   * - ``u_apb_bridge.u_ack_sync.first_stage$_DFF_P_/SCD``
+     - ``clk`` to ``pclk``
+     - ``scan_lockup_2_0``
+     - new
+   * - ``u_registers.reg_ack$_DFFE_PP0P_/SCD``
+     - ``pclk`` to ``clk``
+     - ``scan_lockup_2_1``
+     - new
+   * - ``u_apb_bridge.reg_wdata[23]$_DFFE_PP_/SCD``
+     - ``clk`` to ``pclk``
+     - ``scan_lockup_1_0``
+     - new
+   * - ``u_registers.cmd_wdata[6]$_DFFE_PP_/SCD``
+     - ``pclk`` to ``clk``
+     - ``scan_lockup_1_1``
+     - new
+   * - ``u_apb_bridge.reg_req$_DFFE_PN0P_/SCD``
+     - ``clk`` to ``pclk``
+     - ``scan_lockup_1_0``
+     - gone
+   * - ``u_registers.cmd_wdata[16]$_DFFE_PP_/SCD``
+     - ``pclk`` to ``clk``
+     - ``scan_lockup_1_1``
+     - gone
+
+A lockup latch is clocked like the flop before it, so its path to the
+next flop is a path between the clocks wherever a chain passes from
+``clk`` flops to ``pclk`` flops or back. In the first pass only chain 1
+did that, with two lockup latches over 12,477 flops. The 58 spare flops
+made the stitching by location draw new chains over 12,535 flops. Chain 1
+still enters the ``pclk`` flops and leaves them again, but at other flops.
+Chain 2 now does the same, from ``cmd_wdata[13]`` into the acknowledge
+synchronizer and from ``u_apb_bridge.u_core_reset.second_stage`` back into
+``reg_ack``, with two new lockup latches, four in all
+(``build/4tap/reports/scan_chains.txt``). The growth is therefore in scan
+paths alone, and the exceptions cover no further functional path.
 
 Release run of commit 19f6120
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
