@@ -187,12 +187,12 @@ def read_chains(path):
     return chains
 
 
-BUFFER = re.compile(r"__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__sdlclkp_\d+$")
 
 
-def buffered_nets(design, net_of, start, forward, depth=15):
+def buffered_nets(design, net_of, start, forward, depth=40):
     """Nets that a net meets through buffers and inverters, each with its parity."""
     seen = {(start, 0)}
     frontier = [(start, 0)]
