@@ -47,7 +47,7 @@ $(LP_DESIGN): $(LP_SRC)/.patched scripts/eco_design.py
 	python3 scripts/eco_design.py --source $(LP_SRC)/design.json --root $(LP_SRC) --output $@
 
 # Flow and own checks, each as its 1.0 target in the second make
-LP_STEPS = synth floorplan place risk-paths-placed ci-flow layout views
+LP_STEPS = synth floorplan place risk-paths-placed ci-flow layout views port-skew clocks-cts
 LP_SECOND_MAKE_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim density start-check clock-insertion lef-pins
 LP_OWN_CHECKS = $(LP_SECOND_MAKE_CHECKS:%=lp-%) lp-check-floorplan lp-check-floorplan-faults
 LP_OWN_CHECKS_AFTER = lp-handoff-timing lp-handoff-timing-faults lp-risk-paths
@@ -80,3 +80,18 @@ lp-check-floorplan: lp-src taps4-floorplan
 
 lp-check-floorplan-faults: lp-src
 	+$(LP_MAKE) check-floorplan-faults PLACED_DEF=$(LP_DIR)/layout/6_final.def
+
+# Port skew after the clock tree and on the routed layout, read by the
+# flow's timer before the sign-off reads it
+$(REPORT_DIR)/port_skew_cts.txt: $(LAYOUT_DIR)/4_2_cts_repair.odb flow/report_port_skew.tcl constraints/func.sdc
+	STAGE=port_skew STAGE_INPUT=$< CLOCK_REPORT=$(@F) $(LAYOUT_RUN) flow/report_port_skew.tcl \
+	    > $(LOG_DIR)/port_skew_cts.log 2>&1 || { tail -20 $(LOG_DIR)/port_skew_cts.log; exit 1; }
+
+$(REPORT_DIR)/port_skew_final.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/report_port_skew.tcl constraints/func.sdc
+	STAGE=port_skew STAGE_INPUT=$< CLOCK_REPORT=$(@F) SPEF_BASE=$(LAYOUT_DIR)/$(FINAL_STAGE) \
+	    $(LAYOUT_RUN) flow/report_port_skew.tcl > $(LOG_DIR)/port_skew_final.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/port_skew_final.log; exit 1; }
+
+.PHONY: port-skew clocks-cts
+port-skew: $(REPORT_DIR)/port_skew_cts.txt $(REPORT_DIR)/port_skew_final.txt
+clocks-cts: $(CLOCK_MODES:%=$(REPORT_DIR)/clocks_cts_%.txt)
