@@ -274,29 +274,14 @@ for check in $(5); do \
 done
 endef
 
-# The derivative's bench cases come before its sign-off, whose bench reads
-# them while the own checks run beside it.
-SIGNOFF_PREREQUISITES = layout views eco-layout eco-views taps4-layout taps4-views taps4-src any-layout any-views \
-    any-src lp-layout lp-views lp-src
-
-# With --record each release runs in turn, since every run rewrites the
-# record. Otherwise two streams run side by side, each building its
-# releases and then signing them off in turn with their own checks beside:
-# 1.0 and 1.1 in one, 2.0 and 2.1 in the other. The 2.2 sign-off starts
-# with 2.0 and its own checks follow those of 2.1, since the checks of the
-# four-tap releases share the stamps of their patched copies. At most three
-# sign-off runs go at once, which memory allows.
+# Two streams run side by side, each building its releases and then
+# signing them off in turn with their own checks beside: 1.0 and 1.1 in one,
+# 2.0 and 2.1 in the other. The 2.2 sign-off starts with 2.0 and its own
+# checks follow those of 2.1, since the checks of the four-tap releases
+# share the stamps of their patched copies. At most three sign-off runs go
+# at once, which memory allows. With --record each run locks the record
+# while it writes its rows.
 .PHONY: signoff signoff-build-1 signoff-build-2 signoff-stream-1 signoff-stream-2
-ifneq ($(filter --record,$(SIGNOFF_FLAGS)),)
-signoff: $(SIGNOFF_PREREQUISITES)
-	@failed=0; \
-	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
-	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
-	$(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
-	$(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
-	$(call signoff_release,signoff/crocoite_pws_4tap_lp.toml,$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG),$(LP_OWN_CHECKS),$(LP_OWN_CHECKS_AFTER)); \
-	exit $$failed
-else
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; \
@@ -306,7 +291,6 @@ signoff:
 	wait $$stream_2 || failed=1; \
 	cat $(BUILD)/signoff/stream_1.log $(BUILD)/signoff/stream_2.log; \
 	exit $$failed
-endif
 
 signoff-build-1: layout $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.sha256 eco-layout eco-views
 signoff-build-2: taps4-layout taps4-views taps4-src any-layout any-views any-src lp-layout lp-views lp-src
