@@ -494,3 +494,552 @@ Not checked
   sign-off.
 - The load-enable figure charges one gate to every slow register, more
   than the RTL is likely to use.
+
+Release 2.2, after the change
+-----------------------------
+
+Release 2.2 carries the gates of the two RTL patches of lp/ (the
+pass-active enables of dwell-end and F-factor, a gate on each SRAM port,
+and the load and stage gates of the clutter predictor, notch filter, pulse
+pair and tracker) and seven gates that synthesis added in ``u_stream_in``,
+``u_apb_bridge`` and the glue. Its figures come from the 2.2 layout of
+commit COMMIT (``build/lp/layout/6_final.def`` and ``6_final.v``) and its
+sign-off power check::
+
+    signoff run signoff/crocoite_pws_4tap_lp.toml --out build/lp/signoff/crocoite_pws --record
+
+The whole run ended SIGNOFF FAIL on its rtl check alone, and its power
+check passed in 760 s with the activity of all 242,044 pins annotated.
+``power_mw`` was 105.63 mW at tt on the run ``test=workload``, 48.89 mW
+(31.6%) below 2.1 and 25.37 mW under the release's 131 mW target. The
+tables below are made by ``make power22``, with ``POWER_LP_DIR`` set to
+that build folder and ``POWER22_OUT`` to the run's folder. ``make power``
+still makes the 2.1 tables of the sections above.
+
+By unit and class
+~~~~~~~~~~~~~~~~~
+
+scripts/power_table.py sums the 2.2 run by the rules given for 2.1, and it
+refuses the same three bad copies of the 2.2 run (``make
+power22-table-fault``). The fault targets now also fail when a copy comes
+out unchanged, so that a fault can never pass by no longer matching a new
+netlist. scripts/power_compare.py sets the two tables side by side.
+
+.. list-table:: Workload power at tt by unit, 2.1 and 2.2 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - 2.1
+     - 2.2
+     - Difference
+   * - ``u_dwell_end``
+     - 16.38
+     - 4.33
+     - -12.05
+   * - ``u_cordic_rotate``
+     - 11.17
+     - 11.20
+     - +0.03
+   * - ``u_vmap``
+     - 9.59
+     - 5.74
+     - -3.85
+   * - ``u_prev``
+     - 8.90
+     - 6.71
+     - -2.18
+   * - ``u_hist[0].u_mem``
+     - 8.65
+     - 6.55
+     - -2.11
+   * - ``u_pp_r1re``
+     - 8.51
+     - 6.78
+     - -1.73
+   * - ``u_pp_r0``
+     - 8.51
+     - 7.13
+     - -1.37
+   * - ``u_hist[1].u_mem``
+     - 8.48
+     - 6.47
+     - -2.01
+   * - ``u_pp_r1im``
+     - 8.46
+     - 6.71
+     - -1.75
+   * - ``u_hist[2].u_mem``
+     - 8.43
+     - 6.43
+     - -2.00
+   * - ``u_pulse_pair``
+     - 8.39
+     - 3.86
+     - -4.53
+   * - ``u_notch_filter``
+     - 8.33
+     - 5.08
+     - -3.25
+   * - ``u_prfa``
+     - 8.24
+     - 5.34
+     - -2.89
+   * - ``u_clutter_predictor``
+     - 7.03
+     - 5.85
+     - -1.18
+   * - ``u_ffactor``
+     - 5.58
+     - 1.70
+     - -3.88
+   * - ``u_refl_pipe``
+     - 4.45
+     - 4.38
+     - -0.07
+   * - ``u_registers``
+     - 1.20
+     - 0.97
+     - -0.23
+   * - ``u_stream_in``
+     - 0.60
+     - 0.47
+     - -0.13
+   * - ``u_alert_out``
+     - 0.58
+     - 0.69
+     - +0.10
+   * - ``u_apb_bridge``
+     - 0.16
+     - 0.09
+     - -0.07
+   * - ``u_alert_tracker``
+     - 0.12
+     - 0.00
+     - -0.12
+   * - ``u_core_reset``
+     - 0.01
+     - 0.01
+     - 0.00
+   * - top-level glue
+     - 12.54
+     - 8.90
+     - -3.65
+   * - spare groups
+     - 0.22
+     - 0.22
+     - 0.00
+   * - taps and fill
+     - 0.00
+     - 0.00
+     - 0.00
+   * - total
+     - 154.52
+     - 105.63
+     - -48.89
+
+.. list-table:: Power at tt by class, 2.1 and 2.2 (mW)
+   :header-rows: 1
+
+   * - Class
+     - Workload 2.1
+     - Workload 2.2
+     - Difference
+     - Idle 2.1
+     - Idle 2.2
+     - Difference
+   * - Flops
+     - 41.53
+     - 23.89
+     - -17.64
+     - 33.56
+     - 14.43
+     - -19.13
+   * - Clock tree
+     - 19.26
+     - 13.01
+     - -6.25
+     - 19.25
+     - 10.35
+     - -8.91
+   * - Clock gates
+     - 0.22
+     - 0.39
+     - +0.17
+     - 0.21
+     - 0.32
+     - +0.11
+   * - SRAMs
+     - 29.24
+     - 10.43
+     - -18.81
+     - 29.06
+     - 0.09
+     - -28.96
+   * - Logic
+     - 10.44
+     - 6.05
+     - -4.38
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Buffers and rest
+     - 8.84
+     - 6.85
+     - -1.99
+     - 3.25
+     - 3.26
+     - +0.01
+   * - SRAM allowance
+     - 45.00
+     - 45.00
+     - 0.00
+     - 45.00
+     - 45.00
+     - 0.00
+   * - total
+     - 154.52
+     - 105.63
+     - -48.89
+     - 130.33
+     - 73.46
+     - -56.87
+
+The flops draw 17.6 mW less, the SRAMs 18.8 mW, the clock tree 6.3 mW and
+the logic and buffers 6.4 mW, while the 56 new clock gates add 0.17 mW.
+The clock power of the sign-off's own groups fell from 19.47 to 13.40 mW.
+The derotator (``u_cordic_rotate``) is now the largest unit at 11.2 mW,
+unchanged, because none of the measures gates it.
+
+scripts/activity.py counts the flops behind a gate in the 2.2 final
+netlist as it did for 2.1 (``make power22-activity``). The 124 gates that
+drive flops hold 8,402 of the 12,535 flops (67.0%), 5 to 320 each, and the
+other 18 gates drive the SRAM clock pins.
+
+.. list-table:: Flops behind a clock gate, 2.1 and 2.2
+   :header-rows: 1
+
+   * - Unit
+     - Flops 2.1
+     - Gated 2.1
+     - Flops 2.2
+     - Gated 2.2
+     - Share 2.2 (%)
+   * - ``u_dwell_end``
+     - 2,841
+     - 0
+     - 2,841
+     - 2,737
+     - 96.3
+   * - ``u_pulse_pair``
+     - 769
+     - 0
+     - 769
+     - 665
+     - 86.5
+   * - ``u_notch_filter``
+     - 1,121
+     - 0
+     - 1,121
+     - 892
+     - 79.6
+   * - ``u_clutter_predictor``
+     - 1,567
+     - 0
+     - 1,567
+     - 436
+     - 27.8
+   * - ``u_ffactor``
+     - 1,293
+     - 0
+     - 1,293
+     - 1,215
+     - 94.0
+   * - ``u_refl_pipe``
+     - 274
+     - 272
+     - 274
+     - 272
+     - 99.3
+   * - ``u_registers``
+     - 2,276
+     - 2,084
+     - 2,276
+     - 2,085
+     - 91.6
+   * - ``u_stream_in``
+     - 129
+     - 0
+     - 129
+     - 25
+     - 19.4
+   * - ``u_apb_bridge``
+     - 87
+     - 0
+     - 87
+     - 43
+     - 49.4
+   * - ``u_alert_tracker``
+     - 32
+     - 0
+     - 32
+     - 32
+     - 100.0
+   * - every other unit
+     - 2,146
+     - 0
+     - 2,146
+     - 0
+     - 0.0
+   * - total
+     - 12,535
+     - 2,356
+     - 12,535
+     - 8,402
+     - 67.0
+
+SRAM ports
+~~~~~~~~~~
+
+The port duty comes from the workload run of the 2.2 sources at RTL, made
+by the same script.
+
+.. list-table:: SRAM Liberty power in the workload at tt, with the share of cycles in which each port has an access
+   :header-rows: 1
+
+   * - Memory
+     - Write 2.1 (%)
+     - Read 2.1 (%)
+     - Write 2.2 (%)
+     - Read 2.2 (%)
+     - 2.1 (mW)
+     - 2.2 (mW)
+     - Difference
+   * - ``u_hist[0].u_mem``
+     - 31.5
+     - 94.6
+     - 31.5
+     - 47.3
+     - 3.11
+     - 1.24
+     - -1.87
+   * - ``u_hist[1].u_mem``
+     - 31.5
+     - 94.6
+     - 31.5
+     - 47.3
+     - 3.12
+     - 1.24
+     - -1.88
+   * - ``u_hist[2].u_mem``
+     - 31.5
+     - 94.6
+     - 31.5
+     - 47.3
+     - 3.11
+     - 1.24
+     - -1.88
+   * - ``u_pp_r0``
+     - 47.3
+     - 63.1
+     - 47.3
+     - 63.1
+     - 3.10
+     - 1.73
+     - -1.37
+   * - ``u_pp_r1im``
+     - 31.5
+     - 63.1
+     - 31.5
+     - 63.1
+     - 3.09
+     - 1.48
+     - -1.61
+   * - ``u_pp_r1re``
+     - 31.5
+     - 63.1
+     - 31.5
+     - 63.1
+     - 3.10
+     - 1.48
+     - -1.62
+   * - ``u_prev``
+     - 47.3
+     - 94.6
+     - 47.3
+     - 31.5
+     - 3.09
+     - 1.23
+     - -1.86
+   * - ``u_prfa``
+     - 7.9
+     - 7.9
+     - 7.9
+     - 7.9
+     - 3.08
+     - 0.25
+     - -2.83
+   * - ``u_vmap``
+     - 7.9
+     - 15.8
+     - 7.9
+     - 15.8
+     - 4.44
+     - 0.55
+     - -3.89
+   * - total
+     - 
+     - 
+     - 
+     - 
+     - 29.24
+     - 10.43
+     - -18.81
+
+Each macro now draws half its 2.1 power times the sum of the duty of its
+two ports, to within 0.03 mW, since the Liberty charges only the clock
+edges that reach a port. The duty is that of 2.1 except on the read ports
+of ``u_hist`` and ``u_prev``. ``hist_re`` now reads only from pulse ``HIST``
+on and ``prev_re`` only after pulse ``HIST``, so they read in 47.3% and 31.5%
+of cycles where 2.1 read in 94.6%. That narrowing saves 3.18 mW on its
+own, which the estimate did not count.
+
+Each measure against its estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each measure is measured on the units and classes that it gates, and the
+clock gates of those units are its cost. The estimates are those of the
+section Estimates of the measures, net of their gates. They add up to 31.5
+mW as rounded in the table (31.6 mW before rounding).
+
+.. list-table:: Each measure in the workload at tt, estimated and measured (2.1 less 2.2, mW)
+   :header-rows: 1
+
+   * - Measure
+     - Measured on
+     - Estimated
+     - Saved
+     - Gates
+     - Net
+   * - Pass-active enable, ``u_dwell_end``
+     - flops, clock tree of ``u_dwell_end``
+     - 9.3
+     - 10.21
+     - 0.03
+     - 10.17
+   * - Pass-active enable, ``u_ffactor``
+     - flops, clock tree of ``u_ffactor``
+     - 4.1
+     - 3.89
+     - 0.02
+     - 3.88
+   * - Gate on each SRAM port
+     - SRAMs of the memories
+     - 15.7
+     - 18.81
+     - 0.06
+     - 18.75
+   * - Load enables
+     - flops, clock tree of ``u_clutter_predictor``, ``u_alert_tracker``
+     - 1.2
+     - 1.35
+     - 0.02
+     - 1.34
+   * - Stage valids
+     - flops, clock tree of ``u_cordic_rotate``, ``u_notch_filter``, ``u_pulse_pair``
+     - 0.8
+     - 4.15
+     - 0.04
+     - 4.11
+   * - Data gating
+     - logic of ``u_clutter_predictor``, ``u_cordic_rotate``, ``u_notch_filter``, ``u_pulse_pair``
+     - 0.4
+     - 2.69
+     - 0.00
+     - 2.69
+   * - Rest of the block
+     - clock tree of top-level glue (3.65) and every class and unit above not counted by a measure
+     - 
+     - 7.96
+     - 
+     - 7.96
+   * - total
+     - 
+     - 31.5
+     - 49.06
+     - 0.17
+     - 48.89
+
+- The dwell-end enable saved 10.17 mW against 9.3 mW. Its flops fell from
+  11.15 to 2.51 mW and its tree leaves from 2.67 to 1.11 mW. Its logic and
+  buffers fell by a further 1.88 mW, counted in the rest, because ``n1_a``
+  and its neighbours no longer load the read data in idle cycles. With
+  them the enable gives about 12.0 mW, within the estimate's bound of 12.8
+  mW.
+- The F-factor enable saved 3.88 mW against 4.1 mW. Its flops came out as
+  estimated (1.03 mW left against about 0.97 mW), and the shortfall is in
+  the tree leaves, where 0.41 mW is left against about 0.22 mW. Of that,
+  0.30 mW is in the 89 tree buffers behind the six gates.
+- The SRAM port gates saved 18.75 mW against 15.7 mW. Less the 3.18 mW of
+  the narrowed read enables, the gates themselves saved 15.57 mW, as
+  estimated.
+- The load enables saved 1.34 mW against 1.2 mW. The predictor's flops
+  fell from 5.77 to 4.69 mW, and the tracker's 32 flops draw under 0.01
+  mW, since its one gate hardly opens in the workload.
+- The stage valid gates saved 4.11 mW against 0.8 mW. The estimate took
+  them to open on every valid sample. The RTL opens them only for samples
+  that carry an output or a term (from pulse ``HIST`` on in the notch, from
+  ``FIRST_R1`` on for the lag-one sum), so they are shut in about half the
+  sample cycles. The notch flops fell from 4.89 to 2.76 mW and those of
+  the pulse pair from 3.72 to 1.62 mW. The derotator has no gate and is
+  unchanged.
+- Data gating has no RTL of its own. The logic of the notch and pulse pair
+  fell by 2.69 mW (from 1.84 to 1.04 mW and from 3.22 to 1.34 mW) because
+  the gated operand registers of their multipliers hold between terms. The
+  estimate of 0.4 mW counted only the cycles without a sample.
+- The rest, 7.96 mW, is mostly the trunk of the clock tree (3.65 mW in the
+  glue), the dwell-end logic (1.59 mW) and repair and hold buffers (1.99
+  mW over all units).
+
+On power alone, every measure saved more than its gates draw. The smallest
+is the tracker's single gate, which saves 0.12 mW for 2 uW. Whether each
+measure also pays for its cost in timing and area cannot be judged from
+these figures. The same run gives them for the block as a whole only:
+728,741 um2 of cells against 724,201 um2 in 2.1 (0.6% more), a worst setup
+slack of 0.639 ns at ss against 0.623 ns, and a port skew of 0.263 ns at
+ss against the specification's 0.5 ns.
+
+Idle power
+~~~~~~~~~~
+
+The 2.2 dump of the workload run has the same idle stretch as 2.1 (cycles
+75,850 to 77,852, with 1,359 words on the bus), and scripts/idle_window.py
+checks that the window of signoff/crocoite_pws_4tap_lp_idle.toml lies
+inside it. That configuration includes the 2.2 one and adds the [power]
+window of 2.1 (948,307 to 972,943 ns). ``make power22-faults`` shows the
+check refusing a window moved into the busy workload (500,000 to 524,636
+ns), and the comparison refusing an estimate table without the SRAM port
+gates. The idle power check, run by ``make power22-idle`` into its own
+folder, passed in 520 s and gave ``power_mw`` = 73.46 mW, 56.87 mW below
+2.1 at rest (class table above).
+
+The SRAMs draw 0.09 mW at rest, against 29.06 mW in 2.1. Above the
+allowance the block still draws 28.46 mW at rest, of which the trunk of
+the tree takes 7.32 mW, the derotator 6.54 mW, the bus stages 4.34 mW and
+the clutter predictor 4.31 mW, mostly on clocks that run in every cycle.
+``build/power/idle22.rst`` has the idle table by unit.
+
+Not checked
+~~~~~~~~~~~
+
+- The run's rtl check failed on the stage arrays of the dwell-end CORDIC,
+  which the sign-off read as a memory with no view. The figures are of the
+  layout built before the RTL change that gives each stage registers of
+  its own, and a layout of that change needs ``make power22`` again.
+- The port duty and the idle window come from the 2.2 sources of the
+  build, which make does not compare with those that the layout was built
+  from. The CORDIC change leaves both as they are.
+- A measure is measured by unit, so its figure holds every change in its
+  units' classes (placement, sizing and tree as well as the gates). A tree
+  buffer belongs to the unit that it feeds, and a gate that synthesis
+  added belongs to the unit of its flops.
+- Glitch power is left out, as in the sign-off.
