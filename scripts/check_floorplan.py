@@ -238,9 +238,13 @@ def check_clock_gates(design, net_of, fail, notes):
     through both to the port.
     """
     components = design["components"]
+    gates = sorted(name for name, component in components.items() if CLOCK_GATE.search(component[0]))
     port_net = net_of.get(("PIN", "scan_en"))
     if port_net is None:
-        fail("clock gates", "the DEF has no net on the scan_en port")
+        if gates:
+            fail("clock gates", f"the DEF has {len(gates)} clock gates but no net on the scan_en port")
+        else:
+            notes.append("clock gates: none")
         return
     stages = {}
     for name, component in components.items():
@@ -253,7 +257,6 @@ def check_clock_gates(design, net_of, fail, notes):
         if output is not None:
             stages[output] = (name, bool(INVERTER.search(component[0])))
 
-    gates = sorted(name for name, component in components.items() if CLOCK_GATE.search(component[0]))
     for gate in gates:
         enable = net_of.get((gate, "SCE"))
         if enable is None:
