@@ -274,45 +274,18 @@ for check in $(5); do \
 done
 endef
 
-# Two streams run side by side, each building its releases and then
-# signing them off in turn with their own checks beside: 1.0 and 1.1 in one,
-# 2.0 and 2.1 in the other. The 2.2 sign-off starts with 2.0 and its own
-# checks follow those of 2.1, since the checks of the four-tap releases
-# share the stamps of their patched copies. At most three sign-off runs go
-# at once, which memory allows. With --record each run locks the record
-# while it writes its rows.
-.PHONY: signoff signoff-build-1 signoff-build-2 signoff-stream-1 signoff-stream-2
-signoff:
-	@mkdir -p $(BUILD)/signoff
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-stream-1 > $(BUILD)/signoff/stream_1.log 2>&1 & stream_1=$$!; \
-	$(MAKE) --no-print-directory signoff-stream-2 > $(BUILD)/signoff/stream_2.log 2>&1 & stream_2=$$!; \
-	wait $$stream_1 || failed=1; \
-	wait $$stream_2 || failed=1; \
-	cat $(BUILD)/signoff/stream_1.log $(BUILD)/signoff/stream_2.log; \
-	exit $$failed
-
-signoff-build-1: layout $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.sha256 eco-layout eco-views
-signoff-build-2: taps4-layout taps4-views taps4-src any-layout any-views any-src lp-layout lp-views lp-src
-
-signoff-stream-1: signoff-build-1
+# The releases run in turn. Two streams side by side (1.0 and 1.1 beside
+# 2.0, 2.1 and 2.2) ran out of memory: a four-tap sign-off alone peaks near
+# 25 GB in its timing checks, and three at once took the machine's 47 GB.
+.PHONY: signoff
+signoff: layout views eco-layout eco-views taps4-layout taps4-views taps4-src any-layout any-views any-src \
+    lp-layout lp-views lp-src
 	@failed=0; \
 	$(call signoff_release,signoff/crocoite_pws.toml,$(SIGNOFF_OUT),$(SIGNOFF_LOG),$(OWN_CHECKS),$(OWN_CHECKS_AFTER)); \
 	$(call signoff_release,signoff/crocoite_pws_eco.toml,$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG),$(ECO_OWN_CHECKS),$(ECO_OWN_CHECKS_AFTER)); \
-	exit $$failed
-
-signoff-stream-2: signoff-build-2
-	@failed=0; \
-	mkdir -p $(dir $(LP_SIGNOFF_LOG)); \
-	env -u FLOW_MODE_PINS_FREE signoff run signoff/crocoite_pws_4tap_lp.toml --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	    > $(LP_SIGNOFF_LOG) 2>&1 & lp_pid=$$!; \
 	$(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
-	$(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS) $(LP_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
-	wait $$lp_pid || failed=1; \
-	cat $(LP_SIGNOFF_LOG); \
-	for check in $(LP_OWN_CHECKS_AFTER); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
-	done; \
+	$(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
+	$(call signoff_release,signoff/crocoite_pws_4tap_lp.toml,$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG),$(LP_OWN_CHECKS),$(LP_OWN_CHECKS_AFTER)); \
 	exit $$failed
 
 clean:
