@@ -458,3 +458,96 @@ added with it.
        counted by the sign-off (8 new, 12 re-pinned), none beyond, and no
        held wire let go
 
+
+Release 2.2
+-----------
+
+The plan's section on release 2.2 (power recovery on the four-tap block)
+was reviewed once against the requirements, the 2.1 sources and records,
+the sign-off command's help and the notes on the synthesis tool's clock
+gating. Four findings were shown with a failing case or a count (LP-1 to
+LP-4), and one corrects the plan's figures (LP-5). The plan was changed for
+each, and the rows below give the run or test that covers it in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 8 28 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - LP-1
+     - An enable that opens a cycle ahead of the first valid gate first
+       opens in HEADER, which the F-factor state machine cannot reach while
+       its clock is shut, so no F word comes. A PRF B ``pass_start`` that
+       arrives while the F-factor pass runs moves dwell-end from IDLE to
+       WAIT on an edge with no gate in flight, so the one-cycle pulse is
+       lost and ``smp_ready`` stays low.
+     - serious
+     - Only datapath registers go behind the pass-active enable, which is
+       high on the start pulse, in every state but IDLE and while any token
+       is in flight. Control state, queue pointers and the start and owed
+       flags stay on the free clock.
+     - the locked bench (workload, params, backpressure and core_reset
+       among its 12 runs) at RTL and in the sign-off's gatesim from random
+       starts
+     - passes: all 12 runs at RTL and at gate level in the release run
+       (run record Release 2.2, power recovery). Scratch copies with a
+       narrower enable (dwell-end on the read issue alone, F-factor
+       without ``ff_start``, without RANGE and CHECK, or on tokens alone)
+       failed every run; they are a probe, not a kept target
+   * - LP-2
+     - Synthesis may only use ``sdlclkp``, its clock gating has no
+       test-enable option, and the scan swap connects SCE only on flops,
+       so a synthesis gate keeps SCE tied, and the flops behind a gate on
+       the framing or tracker update never shift.
+     - serious
+     - Every clock gate has ``scan_en`` on its test enable: RTL gates
+       through the ``clock_gate`` wrapper, synthesis gates by the layout
+       stage ``2_4_test_enable`` after the scan swap. The floorplan check
+       fails on a gate whose test enable is elsewhere.
+     - ``make lp-scan-sim`` through every chain of the 2.2 netlist, and
+       ``make lp-check-floorplan-faults``
+     - passes: 8 chains shift with the flops behind every gate, the
+       floorplan check passes all 142 gates and rejects a copy with one
+       test enable on a tie
+   * - LP-3
+     - In 2.1 dwell-end loads ``n1_a`` from the pulse-pair read data every
+       cycle. Behind the pass gate it holds, so ``prfa_wdata`` differs while
+       ``prfa_we`` is low, and a proof of 2.2 against 2.1 register by
+       register or on unit outputs gives a counterexample.
+     - medium
+     - Function rests on the locked bench at RTL and gate level, the
+       sign-off's ``rtl`` and ``equiv`` checks of 2.2 and the scan
+       simulation, as the run record states.
+     - the run record Release 2.2, power recovery, section Function
+     - open as planned: no proof of 2.2 against 2.1 was run, and the
+       record states what function rests on
+   * - LP-4
+     - ``smp_ready`` comes from the dwell-end and F-factor state and the
+       framing flops. With these behind gates, a spread of 270 to 330 ps
+       between gated and free branches on top of 2.0's port skew of
+       0.186 ns forecasts 0.46 to 0.52 ns against the limit of 0.5 ns.
+     - medium
+     - Registers that drive or capture a port stay on the free clock, and
+       port skew is read right after the clock tree is built.
+     - the sign-off's ``clocks`` check at every corner, and
+       ``make lp-port-skew`` after the tree and on the routed layout
+     - passes: port skew 0.263 ns at ss against 0.5 ns in the sign-off
+       (0.186 ns in 2.0 and 2.1), 0.167 ns right after the tree by the
+       flow's reading
+   * - LP-5
+     - The plan's figures were off: the F-factor engine reads two map words
+       a gate and runs about 530 cycles a dwell, the 86 clock gates of 2.0
+       already hold about 2,500 flops, and a flop with constant data draws
+       3.2 uW.
+     - minor
+     - The figures were corrected before the measures were estimated.
+     - the power tables by unit and class in the run record Release 2.2,
+       power recovery
+     - done: the 2.1 tables and the estimates use the measured figures
+       (F-factor busy 16.4% of the workload, 2,356 flops behind 86 gates,
+       3.18 uW a flop with constant data)

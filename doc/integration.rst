@@ -598,6 +598,109 @@ reference netlist is synthesized from the patched RTL. The groups that the
 change used are no longer whole, so a later fix should draw on the other
 56 groups first (Crocoite-PWS release 2.0 spare groups).
 
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with its power recovered by clock gating, and is
+a drop-in for it: the same function at every port in every cycle (ANY
+included), the same ports, pin shapes, pin order and outline (held by the
+sign-off's frozen table against the 2.1 layout), the same macro places,
+clocks, modes and constraints. It is a new layout from synthesis to GDS on
+the 2.0 floorplan, with new spare groups of the same kinds, so a later
+metal-only fix draws on its own spare table and not on that of 2.0.
+
+Power
+-----
+
+The figures are the sign-off's power check at tt (run record Release 2.2
+power, section Release 2.2, after the change), with the specification's
+5 mW a macro (45 mW) for the IR analysis counted in both. At rest is the
+quiet tail of the workload run, with no sample, pass, SRAM access, APB
+transfer or alert word in flight, though the reflectivity bus still
+carries words.
+
+.. list-table:: Power at tt (mW)
+   :header-rows: 1
+
+   * - Class
+     - Workload, 2.1
+     - Workload, 2.2
+     - At rest, 2.1
+     - At rest, 2.2
+   * - Flops
+     - 41.53
+     - 23.89
+     - 33.56
+     - 14.43
+   * - Clock tree
+     - 19.26
+     - 13.01
+     - 19.25
+     - 10.35
+   * - Clock gates
+     - 0.22
+     - 0.39
+     - 0.21
+     - 0.32
+   * - SRAMs (Liberty)
+     - 29.24
+     - 10.43
+     - 29.06
+     - 0.09
+   * - Logic
+     - 10.44
+     - 6.05
+     - 0.00
+     - 0.00
+   * - Buffers and the rest
+     - 8.84
+     - 6.85
+     - 3.25
+     - 3.26
+   * - SRAM allowance, 5 mW a macro
+     - 45.00
+     - 45.00
+     - 45.00
+     - 45.00
+   * - Total
+     - 154.52
+     - 105.63
+     - 130.33
+     - 73.46
+
+In service a pulse takes about 3.3 us of each pulse interval, so the block
+spends most of its time near the figure at rest.
+
+Gated clocks
+------------
+
+The block has 142 clock gates (``sdlclkp``), against 86 in 2.1:
+
+* 17 on the dwell-end and F-factor datapath registers, opened while a pass
+  runs (from its start pulse, in every state but IDLE and while any token
+  is in flight). Their control state, queue pointers and start and owed
+  flags stay on the free clock.
+* 18 on the SRAM ports, one in front of each macro clock pin (``clk0`` of
+  the write port, ``clk1`` of the read port), opened in the cycles in which
+  that port has an access. Each macro clock therefore runs only in its
+  access cycles, and its read data is still taken by a register on the
+  free clock at the next rising edge.
+* 14 on the load and valid enables of the clutter predictor, notch filter,
+  pulse pair and tracker.
+* 7 that synthesis added on register enables.
+* the 86 of 2.1, on the parameter words and the bus data stages.
+
+Every gate's test enable is ``scan_en``: with ``scan_en`` high every gate
+is open, so every flop shifts in scan shift and the SRAM clock pins see
+every shift clock, while both SRAM ports stay deselected as in 2.1. A test
+team that holds ``scan_en`` low in capture clocks the SRAMs and the gated
+flops only where the functional enables open them, as in function. The
+registers that drive or capture a block port stay on the free clock, so
+the port budgets are those of 2.1, and the port skew stays within its
+limit (0.263 ns at ss against 0.5 ns, from 0.186 ns in 2.1). A clock team sees one clock, ``clk``, with gates inside
+the block; the insertion delay at the pins is in the hand-off views
+(build/lp/handoff) as for the earlier releases.
+
 What the chip must provide
 ==========================
 

@@ -314,3 +314,20 @@ read mux. A port rebuilds it from the RTL like any other change. On
 sky130 it was made in metal with spare cells of the 2.0 layout, which a
 port to IHP does not have or need. The IHP reference of release 2.1 is the
 patched RTL, and its results are in the run record Release 2.1 function.
+
+Release 2.2
+===========
+
+Release 2.2 adds clock gates in the RTL, all through the ``clock_gate``
+wrapper of each kit, so a port needs nothing new beyond that wrapper. In
+``mem_1r1w`` each macro port now has its own gate, opened by its write or
+read enable, on sky130 in front of ``clk0`` and ``clk1`` and on IHP in front
+of ``A_CLK`` and ``B_CLK``. The read-data register stays on ``clk`` in both.
+The dwell-end unit, the F-factor engine, the clutter predictor, notch
+filter, pulse pair and tracker gain gates on their datapath registers,
+which need no kit cell of their own. Only the sky130 synthesis adds gates
+of its own (seven in release 2.2, ``sdlclkp_1``), and the sky130 layout
+puts their test enables on ``scan_en``. An IHP build without them loses
+nothing but their small saving. The IHP reference of release 2.2 is the
+patched RTL, and its results are in the run record Release 2.2, power
+recovery.

@@ -1,6 +1,25 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0 to 2.2, commit 25f0966 (stopped)
+---------------------------------------------
+
+The first release run of release 2.2 (``make signoff
+SIGNOFF_FLAGS=--record`` on an empty build of a fresh clone of commit
+25f0966) ran the releases in two streams side by side, 1.0 and 1.1 in one
+and 2.0, 2.1 and 2.2 in the other. It built every layout in 55 minutes, and
+the 1.0 and 2.0 floorplan and final DEFs came out byte-equal to those of
+the earlier release runs (sha256 of 2.0 ``6_final.def`` 5d5a3fcceaf9..., of
+1.0 ``6_final.def`` 65977d838f13...). With the 1.0, 2.0 and 2.2 sign-offs
+and their own checks at once, the machine's 47 GB ran out: the kernel
+ended the 1.0 sign-off before its verdict, then the 2.2 sign-off after
+its slack and corners checks, and then an OpenROAD process of another
+sign-off. A four-tap sign-off
+alone peaks near 25 GB (9 GB in the command, 9.4 and 7.1 GB in two timing
+runs). The run was stopped, no verdict of it stands, and its record rows
+were not kept. ``make signoff`` runs the releases in turn again (commit
+da449f9), and the release run of 2.2 is still to be made.
+
 Releases 1.0, 1.1, 2.0 and 2.1, commit 7ab2909
 ----------------------------------------------
 
