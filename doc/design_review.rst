@@ -494,8 +494,9 @@ each, and the rows below give the run or test that covers it in release 2.2.
      - the locked bench (workload, params, backpressure and core_reset
        among its 12 runs) at RTL and in the sign-off's gatesim from random
        starts
-     - passes: all 12 runs at RTL and at gate level in the release run
-       (run record Release 2.2, power recovery). Scratch copies with a
+     - passes: all 12 runs at RTL and at gate level in the whole
+       sign-off of the layout from commit 25f0966 (run record Release 2.2,
+       power recovery). Scratch copies with a
        narrower enable (dwell-end on the read issue alone, F-factor
        without ``ff_start``, without RANGE and CHECK, or on tokens alone)
        failed every run; they are a probe, not a kept target
@@ -536,7 +537,7 @@ each, and the rows below give the run or test that covers it in release 2.2.
        port skew is read right after the clock tree is built.
      - the sign-off's ``clocks`` check at every corner, and
        ``make lp-port-skew`` after the tree and on the routed layout
-     - passes: port skew 0.263 ns at ss against 0.5 ns in the sign-off
+     - passes: port skew 0.259 ns at ss against 0.5 ns in the sign-off
        (0.186 ns in 2.0 and 2.1), 0.167 ns right after the tree by the
        flow's reading
    * - LP-5

@@ -697,7 +697,7 @@ team that holds ``scan_en`` low in capture clocks the SRAMs and the gated
 flops only where the functional enables open them, as in function. The
 registers that drive or capture a block port stay on the free clock, so
 the port budgets are those of 2.1, and the port skew stays within its
-limit (0.263 ns at ss against 0.5 ns, from 0.186 ns in 2.1). A clock team sees one clock, ``clk``, with gates inside
+limit (0.259 ns at ss against 0.5 ns, from 0.186 ns in 2.1). A clock team sees one clock, ``clk``, with gates inside
 the block; the insertion delay at the pins is in the hand-off views
 (build/lp/handoff) as for the earlier releases.
 

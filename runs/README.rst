@@ -364,3 +364,57 @@ first column.
      - 0
      - 0 (sign-off)
      - 57,868, 58,134, 61,610 and 61,610 placed
+   * - `release 2.2 power <power.rst>`_, 2.1 before the change (power check of the 2.1 layout)
+     - 0db4e4a
+     - 2.1 sign-off power check: 154.52 mW in the workload, 130.33 mW at rest
+     - +0.623
+     - 0
+     - +0.150
+     - 0
+     - 0 (sign-off)
+     - 61,610 placed
+   * - `release 2.2 <lp.rst>`_, first layout, power, slack and clocks
+     - 4300b3c
+     - GDS; power 105.63 mW, slack and clocks pass
+     - +0.639
+     - 0
+     - +0.147
+     - 0
+     - 0 (router)
+     - 61,895 placed, 142 clock gates
+   * - `release 2.2 <lp.rst>`_, first layout, first whole sign-off
+     - 11e6df8
+     - GDS; 29 checks pass, rtl fails to read the CORDIC stage arrays
+     - +0.639
+     - 0
+     - +0.147
+     - 0
+     - 0 (sign-off)
+     - 61,895 placed, 142 clock gates
+   * - `release 2.2 <lp.rst>`_, CORDIC stages with registers of their own
+     - 7d451de
+     - lock, design, bench and rtl pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 53,288 synthesized
+   * - `release run of 25f0966 <signoff.rst>`_, five releases in two streams (stopped)
+     - 25f0966
+     - every layout built, 1.0 and 2.0 DEFs byte-equal; out of memory, the 1.0 and 2.2 sign-offs ended by the kernel
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61,980 placed (2.2)
+   * - `release 2.2 <lp.rst>`_, whole sign-off of the 25f0966 layout, alone
+     - 25f0966
+     - GDS; SIGNOFF PASS, 106.96 mW in the workload
+     - +0.648
+     - 0
+     - +0.145
+     - 0
+     - 0 (sign-off)
+     - 61,980 placed, 47.6%

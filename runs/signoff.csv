@@ -47,6 +47,22 @@ crocoite_pws_4tap_eco,setup_slack_ns,0.623151
 crocoite_pws_4tap_eco,synth_cells,53458
 crocoite_pws_4tap_eco,timed_endpoints,54026
 crocoite_pws_4tap_eco,wire_length_um,3.20051e+06
+crocoite_pws_4tap_lp,bench_cycles,77916
+crocoite_pws_4tap_lp,bench_pulse_cycles,256
+crocoite_pws_4tap_lp,bench_refl_latency,2
+crocoite_pws_4tap_lp,cell_area_um2,742515
+crocoite_pws_4tap_lp,core_area_um2,5.48954e+06
+crocoite_pws_4tap_lp,die_area_um2,5.59116e+06
+crocoite_pws_4tap_lp,excepted_endpoints,182
+crocoite_pws_4tap_lp,exceptions,12
+crocoite_pws_4tap_lp,hold_slack_ns,0.144741
+crocoite_pws_4tap_lp,max_delays_ns,12.5
+crocoite_pws_4tap_lp,period_ns,12.5
+crocoite_pws_4tap_lp,power_mw,106.963
+crocoite_pws_4tap_lp,setup_slack_ns,0.648111
+crocoite_pws_4tap_lp,synth_cells,53279
+crocoite_pws_4tap_lp,timed_endpoints,54138
+crocoite_pws_4tap_lp,wire_length_um,3.31252e+06
 crocoite_pws_eco,bench_cycles,65605
 crocoite_pws_eco,bench_pulse_cycles,256
 crocoite_pws_eco,bench_refl_latency,2
