@@ -35,32 +35,30 @@ SIGNOFF_LP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_LP_CONFIG) 
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 
-CI_STEPS = ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-flow equiv ci-early check-floorplan \
-    ci-signoff-4tap ci-flow-4tap ci-early-4tap ci-signoff-any ci-signoff-lp ci-flow-lp
+# The steps run in three lanes side by side, each lane in turn, after the
+# patched copies of the sources that several lanes read. In turn, the steps
+# took 1,918 s at commit f2713d5, over the 25 minutes that CI may take. The
+# flows and the checks of their layouts share folders and stay in one lane;
+# the other two hold the sign-off's checks of the sources, at CI_CORES
+# threads each. The lanes are balanced by the steps' times in turn.
+CI_BEFORE = ci-sources
+CI_LANE_1 = ci-signoff-eco ci-kit-cells ci-signoff-4tap ci-signoff-lp
+CI_LANE_2 = ci-signoff ci-python ci-signoff-any
+CI_LANE_3 = ci-flow equiv ci-early check-floorplan ci-flow-4tap ci-early-4tap ci-flow-lp
+CI_STEPS = $(CI_BEFORE) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
-.PHONY: ci ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap ci-early-4tap \
-    ci-signoff-any ci-signoff-lp ci-flow-lp
+.PHONY: ci ci-sources ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap \
+    ci-early-4tap ci-signoff-any ci-signoff-lp ci-flow-lp
 
 # Every step runs, even after a failure, and the run fails if any step did.
-# build/ci/steps.tsv keeps each step's result and wall time.
+# build/ci/steps.tsv keeps each step's result, wall time and lane, and
+# build/ci/logs each step's output, which is printed once all have ended.
 ci:
-	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps.tsv
-	@failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; failed=1; fi; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    printf '%s\t%s\t%s\n' $$step $$result $$seconds >> $(CI_DIR)/steps.tsv; \
-	    echo "ci: $$step $$result in $$seconds s"; \
-	done; \
-	echo; \
-	printf '%-16s %-8s %8s\n' step result seconds; \
-	while IFS=$$'\t' read -r step result seconds; do \
-	    printf '%-16s %-8s %8s\n' $$step $$result $$seconds; \
-	done < $(CI_DIR)/steps.tsv; \
-	exit $$failed
+	@bash scripts/ci_lanes.sh $(CI_DIR) "$(MAKE)" --before "$(CI_BEFORE)" \
+	    "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
+
+# The patched copies of releases 1.1, 2.0, 2.1 and 2.2
+ci-sources: eco-src taps4-src any-src lp-src
 
 # The model of release 1.1 is tested in the patched copy, in a run of its own
 # because its test files have the 1.0 names.
