@@ -50,7 +50,7 @@ $(LP_DESIGN): $(LP_SRC)/.patched scripts/eco_design.py
 LP_STEPS = synth floorplan place risk-paths-placed ci-flow layout views port-skew clocks-cts
 LP_SECOND_MAKE_CHECKS = scan-sim xcheck equiv-final ihp-timing ihp-sim density start-check clock-insertion lef-pins
 LP_OWN_CHECKS = $(LP_SECOND_MAKE_CHECKS:%=lp-%) lp-check-floorplan lp-check-floorplan-faults
-LP_OWN_CHECKS_AFTER = lp-handoff-timing lp-handoff-timing-faults lp-risk-paths
+LP_OWN_CHECKS_AFTER = lp-handoff-timing lp-handoff-timing-faults lp-risk-paths lp-risk-hold lp-risk-hold-faults
 # The sign-off's folder of 2.2, as SIGNOFF_OUT gives it in the second make
 LP_SIGNOFF_OUT = $(LP_DIR)/signoff/$(DESIGN)
 LP_SIGNOFF_LOG = $(LP_DIR)/signoff/$(DESIGN)_lp.log

@@ -1,6 +1,6 @@
 # Reports on the final layout: risk paths, clock insertion delay, pins
 
-.PHONY: risk-paths risk-paths-faults risk-paths-placed clock-insertion lef-pins lef-pins-faults
+.PHONY: risk-paths risk-paths-faults risk-hold risk-hold-faults risk-paths-placed clock-insertion lef-pins lef-pins-faults
 
 # SRAM and reflectivity bus paths at ss, with the sign-off's worst setup
 # slack as the reference that this session must reproduce. They read the
@@ -36,6 +36,38 @@ risk-paths-faults: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_SPEF) $(SRAM_LIBS) $(
 	python3 scripts/expect_fail.py --name "risk paths, no sign-off figure" --log $(RISK_FAULT_DIR)/reference.log \
 	    --expect 'no setup_slack_ns' -- env $(risk_env) RISK_SIGNOFF_CSV=$(RISK_FAULT_DIR)/signoff.csv \
 	    RISK_REPORT=$(RISK_FAULT_DIR)/reference.txt $(HANDOFF_OPENROAD) scripts/risk_paths.tcl
+
+# SRAM hold paths at ff (macro inputs, and read data to its registers) with
+# the clock gates on each macro clock pin's path, against the sign-off's
+# worst hold slack, one corner in the session. Release 2.2 clocks each of
+# its 18 SRAM ports through a gate of its own; the other releases gate none.
+RISK_HOLD_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_ff.spef
+ifeq ($(DERIVATIVE),lp)
+RISK_GATED_MACRO_CLOCKS ?= 18
+else
+RISK_GATED_MACRO_CLOCKS ?= 0
+endif
+risk_hold_env = RISK_LAYOUT=$(LAYOUT_DIR)/$(FINAL_STAGE).def RISK_SPEF=$(RISK_HOLD_SPEF) RISK_SDC=$(FLOW_SDC) \
+    RISK_LIB=$(FAST_LIB) RISK_CORNER=ff_n40C_1v95 RISK_SIGNOFF_CSV=$(RISK_SIGNOFF_CSV) \
+    RISK_TOLERANCE=$(RISK_TOLERANCE) RISK_GATED_MACRO_CLOCKS=$(RISK_GATED_MACRO_CLOCKS)
+
+risk-hold: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_HOLD_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
+	@mkdir -p $(REPORT_DIR) $(LOG_DIR)
+	$(risk_hold_env) RISK_REPORT=$(REPORT_DIR)/risk_hold.txt $(HANDOFF_OPENROAD) scripts/risk_hold.tcl \
+	    2>&1 | tee $(LOG_DIR)/risk_hold.log; test $${PIPESTATUS[0]} -eq 0
+
+# The hold report must fail where more gated macro clock pins are wanted
+# than the layout has, and where the sign-off's figure is missing.
+risk-hold-faults: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_HOLD_SPEF) $(SRAM_LIBS) $(RISK_SIGNOFF_CSV)
+	@mkdir -p $(RISK_FAULT_DIR)
+	grep -v ',hold_slack_ns,' $(RISK_SIGNOFF_CSV) > $(RISK_FAULT_DIR)/signoff_hold.csv
+	python3 scripts/expect_fail.py --name "risk hold, one gated macro clock pin too many wanted" \
+	    --log $(RISK_FAULT_DIR)/hold_gates.log --expect 'macro clock pins behind a gate, fewer than' \
+	    -- env $(risk_hold_env) RISK_GATED_MACRO_CLOCKS=$$(( $(RISK_GATED_MACRO_CLOCKS) + 1 )) \
+	    RISK_REPORT=$(RISK_FAULT_DIR)/hold_gates.txt $(HANDOFF_OPENROAD) scripts/risk_hold.tcl
+	python3 scripts/expect_fail.py --name "risk hold, no sign-off figure" --log $(RISK_FAULT_DIR)/hold_reference.log \
+	    --expect 'no hold_slack_ns' -- env $(risk_hold_env) RISK_SIGNOFF_CSV=$(RISK_FAULT_DIR)/signoff_hold.csv \
+	    RISK_REPORT=$(RISK_FAULT_DIR)/hold_reference.txt $(HANDOFF_OPENROAD) scripts/risk_hold.tcl
 
 # The same groups on the placed layout, with the pulse-pair memories apart,
 # to compare floorplans before the clock tree

@@ -144,9 +144,30 @@ The flow's figures above are of the first 2.2 layout (commit 4300b3c). On
 it the sign-off's clocks check counts 566 port registers and reads a port
 skew of 0.263 ns at ss (limit 0.5 ns), against 0.186 ns in 2.0, and a
 clock-pin slew of 116.4 ps at tt (limit 150 ps); on the signed-off layout
-of commit 25f0966 it reads 0.259 ns. The SRAM read half-cycle
-path and the SRAM input hold are among the risk paths, with the gates in
-the clock path (``make lp-risk-paths``), whose run on the signed-off layout had not ended at this commit.
+of commit 25f0966 it reads 0.259 ns.
+
+The SRAM read half-cycle path is among the risk paths at ss (``make
+lp-risk-paths``), and the SRAM input hold among those at ff (``make
+lp-risk-hold``, added for 2.2: macro inputs and read data at ff in a
+session with only that corner, with the clock gates on each macro clock
+pin's path). On the signed-off layout of commit 25f0966, read against its
+whole sign-off (``build/lp/signoff/whole22``)::
+
+    sram_read    +3.962 ns at ss; half cycle 6.250, window 5.590, used 1.628
+                 (access 0.401, wires and buffers 1.227)
+    sram_input   +5.506 ns at ss (setup)
+    core         +0.648 ns at ss, equal to the sign-off's setup
+    sram_input   +0.152 ns at ff (hold), u_dwell_end.vmap_wmask[3] to
+                 u_vmap.g_512.u_macro/wmask0[3]
+    sram_read    +6.229 ns at ff (hold)
+    core         +0.145 ns at ff, equal to the sign-off's hold
+    18 of 18 macro clock pins behind a gate (u_gate_write on clk0,
+    u_gate_read on clk1 of each memory)
+
+``make lp-risk-hold-faults`` sees the hold report fail when one more gated
+macro clock pin is wanted than the layout has, and when the sign-off's hold
+figure is missing. The hand-off timing and its faults passed on the same
+layout (every mode and corner within 0.1 ps of the sign-off).
 
 Sign-off trials
 ---------------
@@ -172,7 +193,7 @@ release run, which was stopped for memory, runs/signoff.rst) ran alone::
 
     signoff run signoff/crocoite_pws_4tap_lp.toml --out build/lp/signoff/whole22 --record
 
-and gave SIGNOFF PASS crocoite_pws_4tap_lp: 30 passed; not applicable: rebuilt, levels, faults, record, in 61 minutes. The 11 own checks that run beside it passed (scan simulation, four-state run, equivalence of the final netlist, IHP timing and gate level, density, start check, clock insertion, LEF pins, floorplan check and its faults). The three that read its reports (hand-off timing, its faults and the risk paths) were still running when this record was written, so they are not counted as passed here.
+and gave SIGNOFF PASS crocoite_pws_4tap_lp: 30 passed; not applicable: rebuilt, levels, faults, record, in 61 minutes. The 11 own checks that run beside it passed (scan simulation, four-state run, equivalence of the final netlist, IHP timing and gate level, density, start check, clock insertion, LEF pins, floorplan check and its faults). The three that read its reports (hand-off timing, its faults and the risk paths) were still running when this record was written; they were run after it on the same layout and passed, with the SRAM hold report and its faults (above).
 Its figures are in runs/signoff.csv under ``crocoite_pws_4tap_lp``.
 
 Before and after
