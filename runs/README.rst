@@ -409,6 +409,15 @@ first column.
      - n/a
      - n/a
      - 61,980 placed (2.2)
+   * - `release run of 6800712 <signoff.rst>`_, five releases in two streams (stopped)
+     - 6800712
+     - every layout built in 29 minutes; 1.0 and 2.0 at DRC with 27 checks passed when stopped at the session's limit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `release 2.2 <lp.rst>`_, whole sign-off of the 25f0966 layout, alone
      - 25f0966
      - GDS; SIGNOFF PASS, 106.96 mW in the workload

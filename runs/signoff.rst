@@ -1,6 +1,26 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0 to 2.2, commit 6800712 (stopped at the session's limit)
+--------------------------------------------------------------------
+
+The release run of commit 6800712 (``make signoff`` on an empty build of
+a fresh clone, without ``--record``) runs two streams: 1.0, 1.1 and then
+2.2 in one, 2.0 and 2.1 in the other. It started at 14:06 and built the
+1.0 layout, its hand-off set and the 1.1 ECO, and the 2.0 layout and the
+2.1 change with theirs, in 29 minutes. The 1.0 and 2.0 sign-offs then ran
+side by side with their own checks. The machine's memory in use peaked at
+39.8 GB (sampled every 20 s), with a load of up to 38 on 15 cores. After
+58 minutes each had passed 27 checks and was in its DRC, the last check,
+and every own check beside them that had ended had passed (scan shift,
+four-state run, IHP timing and gate level, density, start check and their
+faults). The run was stopped there, at 15:42, since the session had to
+land; at that pace it would have ended after 17:00. No verdict of it
+stands, and 2.2 is not released. The next release run must start at the
+beginning of a session: about 30 minutes of builds, then about two and a
+half hours of sign-offs.
+
+
 Releases 1.0 to 2.2, commit 25f0966 (stopped)
 ---------------------------------------------
 
