@@ -14,7 +14,7 @@ side by side with their own checks. The machine's memory in use peaked at
 58 minutes each had passed 27 checks and was in its DRC, the last check,
 and every own check beside them that had ended had passed (scan shift,
 four-state run, IHP timing and gate level, density, start check and their
-faults). The run was stopped there, at 15:42, since the session had to
+faults). The run was stopped there, at 15:41, since the session had to
 land; at that pace it would have ended after 17:00. No verdict of it
 stands, and 2.2 is not released. The next release run must start at the
 beginning of a session: about 30 minutes of builds, then about two and a
