@@ -496,7 +496,8 @@ each, and the rows below give the run or test that covers it in release 2.2.
        starts
      - passes: all 12 runs at RTL and at gate level in the whole
        sign-off of the layout from commit 25f0966 (run record Release 2.2,
-       power recovery). Scratch copies with a
+       power recovery) and again in the release run of commit cc1ca59
+       (run record Whole sign-off from a clean build). Scratch copies with a
        narrower enable (dwell-end on the read issue alone, F-factor
        without ``ff_start``, without RANGE and CHECK, or on tokens alone)
        failed every run; they are a probe, not a kept target

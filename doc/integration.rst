@@ -612,8 +612,9 @@ metal-only fix draws on its own spare table and not on that of 2.0.
 Power
 -----
 
-The figures are the sign-off's power check at tt (run record Release 2.2
-power, section Release 2.2, after the change), with the specification's
+The figures are the sign-off's power check at tt in the release run of
+release 2.2 (run record Release 2.2 power, section Release 2.2, after the
+change), with the specification's
 5 mW a macro (45 mW) for the IR analysis counted in both. At rest is the
 quiet tail of the workload run, with no sample, pass, SRAM access, APB
 transfer or alert word in flight, though the reflectivity bus still
@@ -629,34 +630,34 @@ carries words.
      - At rest, 2.2
    * - Flops
      - 41.53
-     - 23.89
+     - 23.98
      - 33.56
-     - 14.43
+     - 14.42
    * - Clock tree
      - 19.26
-     - 13.01
+     - 13.86
      - 19.25
-     - 10.35
+     - 11.10
    * - Clock gates
      - 0.22
-     - 0.39
+     - 0.40
      - 0.21
-     - 0.32
+     - 0.33
    * - SRAMs (Liberty)
      - 29.24
-     - 10.43
+     - 10.42
      - 29.06
      - 0.09
    * - Logic
      - 10.44
-     - 6.05
+     - 6.30
      - 0.00
      - 0.00
    * - Buffers and the rest
      - 8.84
-     - 6.85
+     - 7.00
      - 3.25
-     - 3.26
+     - 3.17
    * - SRAM allowance, 5 mW a macro
      - 45.00
      - 45.00
@@ -664,9 +665,9 @@ carries words.
      - 45.00
    * - Total
      - 154.52
-     - 105.63
+     - 106.96
      - 130.33
-     - 73.46
+     - 74.11
 
 In service a pulse takes about 3.3 us of each pulse interval, so the block
 spends most of its time near the figure at rest.

@@ -427,3 +427,12 @@ first column.
      - 0
      - 0 (sign-off)
      - 61,980 placed, 47.6%
+   * - `release run of cc1ca59 <signoff.rst>`_, five releases in two streams (release run of 2.2)
+     - cc1ca59
+     - 1.0, 2.0, 2.1 and 2.2 SIGNOFF PASS, 1.1 OPEN as released; every own check passed; 282 minutes
+     - +0.648 (2.2)
+     - 0
+     - +0.145 (2.2)
+     - 0
+     - 0 (sign-off)
+     - 61,980 placed, 47.6% (2.2)

@@ -196,6 +196,14 @@ release run, which was stopped for memory, runs/signoff.rst) ran alone::
 and gave SIGNOFF PASS crocoite_pws_4tap_lp: 30 passed; not applicable: rebuilt, levels, faults, record, in 61 minutes. The 11 own checks that run beside it passed (scan simulation, four-state run, equivalence of the final netlist, IHP timing and gate level, density, start check, clock insertion, LEF pins, floorplan check and its faults). The three that read its reports (hand-off timing, its faults and the risk paths) were still running when this record was written; they were run after it on the same layout and passed, with the SRAM hold report and its faults (above).
 Its figures are in runs/signoff.csv under ``crocoite_pws_4tap_lp``.
 
+The release run of commit cc1ca59 (``make signoff`` on an empty build of a
+fresh clone, runs/signoff.rst) built the same layout, its final DEF
+byte-equal to that of commit 25f0966, and its 2.2 sign-off gave SIGNOFF
+PASS crocoite_pws_4tap_lp: 31 passed (the record check 18 of 18, equal to
+runs/signoff.csv), in 68 minutes beside the other releases' runs. Every
+own check passed, the three that read its reports and the SRAM hold
+report with its faults included. Release 2.2 is declared from that run.
+
 Before and after
 ----------------
 
@@ -209,15 +217,15 @@ Before and after
    * - Power in the workload at tt
      - 154.52 mW
      - 106.96 mW
-     - whole sign-offs (2.1: release run of 7ab2909)
+     - release runs of 7ab2909 (2.1) and cc1ca59 (2.2)
    * - By class: flops, clock tree, gates, SRAMs, logic, buffers
      - 41.53, 19.26, 0.22, 29.24, 10.44, 8.84 mW
-     - 23.89, 13.01, 0.39, 10.43, 6.05, 6.85 mW (first 2.2 layout)
-     - runs/power.rst
+     - 23.98, 13.86, 0.40, 10.42, 6.30, 7.00 mW
+     - runs/power.rst (release run of cc1ca59)
    * - Power at rest
      - 130.33 mW
-     - 73.46 mW (first 2.2 layout)
-     - runs/power.rst
+     - 74.11 mW
+     - runs/power.rst (release run of cc1ca59)
    * - Setup at ss, func
      - +0.623 ns
      - +0.648 ns
@@ -252,7 +260,8 @@ Not checked
 
 * No proof of 2.2 against 2.1, for the reason above (LP-3).
 * The measures were judged together at the clock tree and after routing,
-  not one by one in timing and area. The block's cell area grew by 0.6%
-  and setup at ss did not fall, so no measure was taken out.
+  not one by one in timing and area. The block's cell area grew by 2.5%
+  on the signed-off layout (0.6% on the first 2.2 layout) and setup at ss
+  did not fall, so no measure was taken out.
 * The idle window of the workload run still carries words on the
   reflectivity bus.

@@ -502,19 +502,27 @@ Release 2.2 carries the gates of the two RTL patches of lp/ (the
 pass-active enables of dwell-end and F-factor, a gate on each SRAM port,
 and the load and stage gates of the clutter predictor, notch filter, pulse
 pair and tracker) and seven gates that synthesis added in ``u_stream_in``,
-``u_apb_bridge`` and the glue. Its figures come from the 2.2 layout of
-commit COMMIT (``build/lp/layout/6_final.def`` and ``6_final.v``) and its
-sign-off power check::
+``u_apb_bridge`` and the glue. Its figures come from the release run of
+commit cc1ca59 (runs/signoff.rst): its 2.2 layout
+(``build/lp/layout/6_final.def`` and ``6_final.v``, the DEF byte-equal to
+that of commit 25f0966) and that run's 2.2 sign-off, which ended SIGNOFF
+PASS and whose power check passed in 792 s::
 
-    signoff run signoff/crocoite_pws_4tap_lp.toml --out build/lp/signoff/crocoite_pws --record
+    signoff run signoff/crocoite_pws_4tap_lp.toml --out build/lp/signoff/crocoite_pws
 
-The whole run ended SIGNOFF FAIL on its rtl check alone, and its power
-check passed in 760 s with the activity of all 242,044 pins annotated.
-``power_mw`` was 105.63 mW at tt on the run ``test=workload``, 48.89 mW
-(31.6%) below 2.1 and 25.37 mW under the release's 131 mW target. The
-tables below are made by ``make power22``, with ``POWER_LP_DIR`` set to
-that build folder and ``POWER22_OUT`` to the run's folder. ``make power``
-still makes the 2.1 tables of the sections above.
+``power_mw`` is 106.96 mW at tt on the run ``test=workload``, 47.55 mW
+(30.8%) below 2.1 and 24.04 mW under the release's 131 mW target. The 2.1
+figures come from the 2.1 sign-off of the same release run. The tables
+below were made after it in the release run's clone by ``make power
+power22 POWER21_OUT=build/any/signoff/crocoite_pws
+POWER22_OUT=build/lp/signoff/crocoite_pws`` (``POWER_LP_DIR`` at its
+default, that clone's ``build/lp``). The 2.1 tables of the sections above
+came out the same (154.52 mW in the workload, 130.33 mW at rest).
+
+An earlier version of this section gave the figures of the first 2.2
+layout (commit 4300b3c, 105.63 mW in the workload and 73.46 mW at rest),
+whose whole sign-off failed its rtl check. The signed-off layout differs
+from it in the dwell-end CORDIC stage registers.
 
 By unit and class
 ~~~~~~~~~~~~~~~~~
@@ -538,104 +546,104 @@ netlist. scripts/power_compare.py sets the two tables side by side.
      - -12.05
    * - ``u_cordic_rotate``
      - 11.17
-     - 11.20
-     - +0.03
+     - 11.36
+     - +0.19
    * - ``u_vmap``
      - 9.59
-     - 5.74
-     - -3.85
+     - 5.77
+     - -3.82
    * - ``u_prev``
      - 8.90
-     - 6.71
-     - -2.18
+     - 6.83
+     - -2.07
    * - ``u_hist[0].u_mem``
      - 8.65
-     - 6.55
-     - -2.11
+     - 6.60
+     - -2.05
    * - ``u_pp_r1re``
      - 8.51
-     - 6.78
-     - -1.73
+     - 6.79
+     - -1.72
    * - ``u_pp_r0``
      - 8.51
-     - 7.13
-     - -1.37
+     - 7.21
+     - -1.30
    * - ``u_hist[1].u_mem``
      - 8.48
-     - 6.47
-     - -2.01
+     - 6.44
+     - -2.04
    * - ``u_pp_r1im``
      - 8.46
-     - 6.71
-     - -1.75
+     - 6.80
+     - -1.66
    * - ``u_hist[2].u_mem``
      - 8.43
-     - 6.43
-     - -2.00
+     - 6.46
+     - -1.97
    * - ``u_pulse_pair``
      - 8.39
-     - 3.86
-     - -4.53
+     - 4.02
+     - -4.38
    * - ``u_notch_filter``
      - 8.33
-     - 5.08
-     - -3.25
+     - 5.19
+     - -3.14
    * - ``u_prfa``
      - 8.24
-     - 5.34
-     - -2.89
+     - 5.36
+     - -2.88
    * - ``u_clutter_predictor``
      - 7.03
-     - 5.85
-     - -1.18
+     - 6.03
+     - -0.99
    * - ``u_ffactor``
      - 5.58
-     - 1.70
-     - -3.88
+     - 1.65
+     - -3.93
    * - ``u_refl_pipe``
      - 4.45
-     - 4.38
-     - -0.07
+     - 4.34
+     - -0.11
    * - ``u_registers``
      - 1.20
-     - 0.97
-     - -0.23
+     - 1.09
+     - -0.11
    * - ``u_stream_in``
      - 0.60
      - 0.47
      - -0.13
    * - ``u_alert_out``
      - 0.58
-     - 0.69
-     - +0.10
+     - 0.66
+     - +0.08
    * - ``u_apb_bridge``
      - 0.16
-     - 0.09
-     - -0.07
+     - 0.13
+     - -0.03
    * - ``u_alert_tracker``
      - 0.12
-     - 0.00
-     - -0.12
+     - 0.01
+     - -0.11
    * - ``u_core_reset``
      - 0.01
      - 0.01
      - 0.00
    * - top-level glue
      - 12.54
-     - 8.90
-     - -3.65
+     - 9.15
+     - -3.40
    * - spare groups
      - 0.22
-     - 0.22
-     - 0.00
+     - 0.26
+     - +0.04
    * - taps and fill
      - 0.00
      - 0.00
      - 0.00
    * - total
      - 154.52
-     - 105.63
-     - -48.89
+     - 106.96
+     - -47.55
 
 .. list-table:: Power at tt by class, 2.1 and 2.2 (mW)
    :header-rows: 1
@@ -649,46 +657,46 @@ netlist. scripts/power_compare.py sets the two tables side by side.
      - Difference
    * - Flops
      - 41.53
-     - 23.89
-     - -17.64
+     - 23.98
+     - -17.54
      - 33.56
-     - 14.43
-     - -19.13
+     - 14.42
+     - -19.14
    * - Clock tree
      - 19.26
-     - 13.01
-     - -6.25
+     - 13.86
+     - -5.40
      - 19.25
-     - 10.35
-     - -8.91
+     - 11.10
+     - -8.15
    * - Clock gates
      - 0.22
-     - 0.39
-     - +0.17
+     - 0.40
+     - +0.18
      - 0.21
-     - 0.32
+     - 0.33
      - +0.11
    * - SRAMs
      - 29.24
-     - 10.43
-     - -18.81
+     - 10.42
+     - -18.82
      - 29.06
      - 0.09
      - -28.96
    * - Logic
      - 10.44
-     - 6.05
-     - -4.38
+     - 6.30
+     - -4.14
      - 0.00
      - 0.00
      - 0.00
    * - Buffers and rest
      - 8.84
-     - 6.85
-     - -1.99
+     - 7.00
+     - -1.84
      - 3.25
-     - 3.26
-     - +0.01
+     - 3.17
+     - -0.08
    * - SRAM allowance
      - 45.00
      - 45.00
@@ -698,17 +706,17 @@ netlist. scripts/power_compare.py sets the two tables side by side.
      - 0.00
    * - total
      - 154.52
-     - 105.63
-     - -48.89
+     - 106.96
+     - -47.55
      - 130.33
-     - 73.46
-     - -56.87
+     - 74.11
+     - -56.22
 
-The flops draw 17.6 mW less, the SRAMs 18.8 mW, the clock tree 6.3 mW and
-the logic and buffers 6.4 mW, while the 56 new clock gates add 0.17 mW.
-The clock power of the sign-off's own groups fell from 19.47 to 13.40 mW.
-The derotator (``u_cordic_rotate``) is now the largest unit at 11.2 mW,
-unchanged, because none of the measures gates it.
+The flops draw 17.5 mW less, the SRAMs 18.8 mW, the clock tree 5.4 mW and
+the logic and buffers 6.0 mW, while the 56 new clock gates add 0.18 mW.
+The clock power of the sign-off's own groups fell from 19.47 to 14.26 mW.
+The derotator (``u_cordic_rotate``) is now the largest unit at 11.4 mW,
+about as in 2.1 (11.2 mW), because none of the measures gates it.
 
 scripts/activity.py counts the flops behind a gate in the 2.2 final
 netlist as it did for 2.1 (``make power22-activity``). The 124 gates that
@@ -820,8 +828,8 @@ by the same script.
      - 31.5
      - 47.3
      - 3.11
-     - 1.24
-     - -1.87
+     - 1.23
+     - -1.88
    * - ``u_hist[1].u_mem``
      - 31.5
      - 94.6
@@ -885,15 +893,15 @@ by the same script.
      - 15.8
      - 4.44
      - 0.55
-     - -3.89
+     - -3.90
    * - total
      - 
      - 
      - 
      - 
      - 29.24
-     - 10.43
-     - -18.81
+     - 10.42
+     - -18.82
 
 Each macro now draws half its 2.1 power times the sum of the duty of its
 two ports, to within 0.03 mW, since the Liberty charges only the clock
@@ -923,90 +931,93 @@ mW as rounded in the table (31.6 mW before rounding).
    * - Pass-active enable, ``u_dwell_end``
      - flops, clock tree of ``u_dwell_end``
      - 9.3
-     - 10.21
+     - 10.23
      - 0.03
-     - 10.17
+     - 10.20
    * - Pass-active enable, ``u_ffactor``
      - flops, clock tree of ``u_ffactor``
      - 4.1
-     - 3.89
+     - 3.95
      - 0.02
-     - 3.88
+     - 3.93
    * - Gate on each SRAM port
      - SRAMs of the memories
      - 15.7
-     - 18.81
-     - 0.06
+     - 18.82
+     - 0.07
      - 18.75
    * - Load enables
      - flops, clock tree of ``u_clutter_predictor``, ``u_alert_tracker``
      - 1.2
-     - 1.35
-     - 0.02
-     - 1.34
+     - 1.23
+     - 0.01
+     - 1.21
    * - Stage valids
      - flops, clock tree of ``u_cordic_rotate``, ``u_notch_filter``, ``u_pulse_pair``
      - 0.8
-     - 4.15
+     - 3.91
      - 0.04
-     - 4.11
+     - 3.87
    * - Data gating
      - logic of ``u_clutter_predictor``, ``u_cordic_rotate``, ``u_notch_filter``, ``u_pulse_pair``
      - 0.4
-     - 2.69
+     - 2.46
      - 0.00
-     - 2.69
+     - 2.46
    * - Rest of the block
-     - clock tree of top-level glue (3.65) and every class and unit above not counted by a measure
+     - clock tree of top-level glue (3.35) and every class and unit above not counted by a measure
      - 
-     - 7.96
+     - 7.13
      - 
-     - 7.96
+     - 7.13
    * - total
      - 
      - 31.5
-     - 49.06
+     - 47.73
      - 0.17
-     - 48.89
+     - 47.55
 
-- The dwell-end enable saved 10.17 mW against 9.3 mW. Its flops fell from
-  11.15 to 2.51 mW and its tree leaves from 2.67 to 1.11 mW. Its logic and
-  buffers fell by a further 1.88 mW, counted in the rest, because ``n1_a``
+- The dwell-end enable saved 10.23 mW against 9.3 mW. Its flops fell from
+  11.15 to 2.51 mW and its tree leaves from 2.67 to 1.08 mW. Its logic and
+  buffers fell by a further 1.85 mW, counted in the rest, because ``n1_a``
   and its neighbours no longer load the read data in idle cycles. With
-  them the enable gives about 12.0 mW, within the estimate's bound of 12.8
+  them the enable gives about 12.1 mW, within the estimate's bound of 12.8
   mW.
-- The F-factor enable saved 3.88 mW against 4.1 mW. Its flops came out as
+- The F-factor enable saved 3.95 mW against 4.1 mW. Its flops came out as
   estimated (1.03 mW left against about 0.97 mW), and the shortfall is in
-  the tree leaves, where 0.41 mW is left against about 0.22 mW. Of that,
-  0.30 mW is in the 89 tree buffers behind the six gates.
-- The SRAM port gates saved 18.75 mW against 15.7 mW. Less the 3.18 mW of
-  the narrowed read enables, the gates themselves saved 15.57 mW, as
+  the tree leaves, where 0.36 mW is left (61 tree buffers of the unit)
+  against about 0.22 mW. On the first 2.2 layout 0.30 mW of that was in
+  the 89 tree buffers behind the six gates; that split was not recounted
+  on the signed-off layout.
+- The SRAM port gates saved 18.82 mW against 15.7 mW. Less the 3.18 mW of
+  the narrowed read enables, the gates themselves saved 15.64 mW, as
   estimated.
-- The load enables saved 1.34 mW against 1.2 mW. The predictor's flops
-  fell from 5.77 to 4.69 mW, and the tracker's 32 flops draw under 0.01
+- The load enables saved 1.23 mW against 1.2 mW. The predictor's flops
+  fell from 5.77 to 4.70 mW, and the tracker's 32 flops draw under 0.01
   mW, since its one gate hardly opens in the workload.
-- The stage valid gates saved 4.11 mW against 0.8 mW. The estimate took
+- The stage valid gates saved 3.91 mW against 0.8 mW. The estimate took
   them to open on every valid sample. The RTL opens them only for samples
   that carry an output or a term (from pulse ``HIST`` on in the notch, from
   ``FIRST_R1`` on for the lag-one sum), so they are shut in about half the
-  sample cycles. The notch flops fell from 4.89 to 2.76 mW and those of
-  the pulse pair from 3.72 to 1.62 mW. The derotator has no gate and is
+  sample cycles. The notch flops fell from 4.89 to 2.80 mW and those of
+  the pulse pair from 3.72 to 1.65 mW. The derotator has no gate and is
   unchanged.
 - Data gating has no RTL of its own. The logic of the notch and pulse pair
-  fell by 2.69 mW (from 1.84 to 1.04 mW and from 3.22 to 1.34 mW) because
-  the gated operand registers of their multipliers hold between terms. The
-  estimate of 0.4 mW counted only the cycles without a sample.
-- The rest, 7.96 mW, is mostly the trunk of the clock tree (3.65 mW in the
-  glue), the dwell-end logic (1.59 mW) and repair and hold buffers (1.99
+  fell by 2.56 mW (from 1.84 to 1.10 mW and from 3.22 to 1.40 mW) because
+  the gated operand registers of their multipliers hold between terms;
+  with the derotator's logic, 0.10 mW higher, the measure saved 2.46 mW.
+  The estimate of 0.4 mW counted only the cycles without a sample.
+- The rest, 7.13 mW, is mostly the trunk of the clock tree (3.35 mW in the
+  glue), the dwell-end logic (1.57 mW) and repair and hold buffers (1.84
   mW over all units).
 
 On power alone, every measure saved more than its gates draw. The smallest
 is the tracker's single gate, which saves 0.12 mW for 2 uW. Whether each
 measure also pays for its cost in timing and area cannot be judged from
 these figures. The same run gives them for the block as a whole only:
-728,741 um2 of cells against 724,201 um2 in 2.1 (0.6% more), a worst setup
-slack of 0.639 ns at ss against 0.623 ns, and a port skew of 0.263 ns at
-ss against the specification's 0.5 ns.
+742,515 um2 of cells against 724,201 um2 in 2.1 (2.5% more), a worst setup slack
+of +0.648 ns at ss against +0.623 ns, and a port skew of 0.259 ns at ss
+against the specification's 0.5 ns.
 
 Idle power
 ~~~~~~~~~~
@@ -1019,22 +1030,22 @@ window of 2.1 (948,307 to 972,943 ns). ``make power22-faults`` shows the
 check refusing a window moved into the busy workload (500,000 to 524,636
 ns), and the comparison refusing an estimate table without the SRAM port
 gates. The idle power check, run by ``make power22-idle`` into its own
-folder, passed in 520 s and gave ``power_mw`` = 73.46 mW, 56.87 mW below
+folder, passed in 546 s and gave ``power_mw`` = 74.11 mW, 56.22 mW below
 2.1 at rest (class table above).
 
 The SRAMs draw 0.09 mW at rest, against 29.06 mW in 2.1. Above the
-allowance the block still draws 28.46 mW at rest, of which the trunk of
-the tree takes 7.32 mW, the derotator 6.54 mW, the bus stages 4.34 mW and
-the clutter predictor 4.31 mW, mostly on clocks that run in every cycle.
+allowance the block still draws 29.11 mW at rest, of which the trunk of
+the tree takes 7.62 mW, the derotator 6.61 mW, the clutter predictor
+4.36 mW and the bus stages 4.30 mW, mostly on clocks that run in every
+cycle.
 ``build/power/idle22.rst`` has the idle table by unit.
 
 Not checked
 ~~~~~~~~~~~
 
-- The run's rtl check failed on the stage arrays of the dwell-end CORDIC,
-  which the sign-off read as a memory with no view. The figures are of the
-  layout built before the RTL change that gives each stage registers of
-  its own, and a layout of that change needs ``make power22`` again.
+- The power tables are made after the release run by hand-given make
+  variables (``POWER21_OUT``, ``POWER22_OUT``); ``make signoff`` does not
+  make them, so a later layout needs ``make power power22`` again.
 - The port duty and the idle window come from the 2.2 sources of the
   build, which make does not compare with those that the layout was built
   from. The CORDIC change leaves both as they are.

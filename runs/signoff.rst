@@ -1,6 +1,54 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0 to 2.2, commit cc1ca59 (release run of 2.2)
+--------------------------------------------------------
+
+The release run of commit cc1ca59 (``make signoff`` on an empty build of
+a fresh clone, without ``--record``, so that each record check compared
+every figure with runs/signoff.csv) ran the two streams: 1.0, 1.1 and then
+2.2 in one, 2.0 and 2.1 in the other. It started at 15:57 and built the
+1.0 and 2.0 layouts, the 1.1 and 2.1 changes and their hand-off sets in 37
+minutes. Stream 2 ended at 19:07; the 2.2 sign-off ran from about 19:20
+to 20:29 (68 minutes), and ``make signoff`` returned 0 after 282 minutes
+with its after-checks done. Memory in use peaked at 40.5 GB (sampled every
+20 s), with the 1.1 and 2.1 sign-offs side by side. The 2.1 and 2.2 power
+tables (runs/power.rst) were made in the same clone beside the 2.2
+sign-off, after stream 2 had ended.
+
+* Release 1.0: SIGNOFF PASS crocoite_pws, 30 passed, record 18 of 18.
+* Release 1.1: SIGNOFF OPEN crocoite_pws_eco (not signed off), 30 passed,
+  open: goals (``nets_rerouted`` 607 against at most 520, 8 of 9 goals,
+  signoff/pending), record 18 of 18, as at its release.
+* Release 2.0: SIGNOFF PASS crocoite_pws_4tap, 30 passed, record 18 of 18.
+* Release 2.1: SIGNOFF PASS crocoite_pws_4tap_eco, 31 passed, record 18
+  of 18.
+* Release 2.2: SIGNOFF PASS crocoite_pws_4tap_lp, 31 passed (goals 6 of 6,
+  record 18 of 18): ``power_mw`` 106.96 mW against at most 131, setup
+  +0.648 ns at ss, hold +0.145 ns at ff, 54,138 timed endpoints, 182
+  excepted, 53,279 synthesized cells.
+
+Every own check passed in both streams (no ``signoff: ... failed`` line):
+for each release the scan shift (8 chains, 3 runs), four-state run, IHP
+timing (worst slack 0.616 to 0.652 ns at 12.5 ns) and gate level (12 of
+12), density, start check, hand-off timing and its faults; the ECO, spare
+and floorplan faults were rejected as they should be (24 faults in all).
+The 2.2 risk paths at ss: SRAM read +3.962 ns (window 5.590 ns, used
+1.628), SRAM input +5.506 ns; the SRAM hold at ff: SRAM input +0.152 ns,
+SRAM read +6.229 ns, core +0.145 ns matching the sign-off, and both risk
+hold faults rejected.
+
+The final DEFs are byte-equal to those of earlier runs: 1.0
+(sha256 65977d838f13...) and 2.0 (5d5a3fcceaf9...) to their release runs,
+and 2.2 (7dedead851a7...) to the layout of commit 25f0966, whose whole
+sign-off gave the same figures. Release 2.2 is declared from this run,
+commit cc1ca59.
+
+Logs of the run (not committed): ``build/signoff/streams/stream_1.log``
+and ``stream_2.log``, and each configuration's log beside its sign-off
+folder.
+
+
 Releases 1.0 to 2.2, commit 6800712 (stopped at the session's limit)
 --------------------------------------------------------------------
 
