@@ -237,6 +237,7 @@ check-floorplan-faults:
 -include power.mk
 -include flow/spare_eco.mk
 -include lp.mk
+-include coh.mk
 
 # The hand-off sets of releases 1.1, 2.0, 2.1 and 2.2 beside that of 1.0,
 # from the first make

@@ -39,10 +39,11 @@ risk-paths-faults: $(LAYOUT_DIR)/$(FINAL_STAGE).def $(RISK_SPEF) $(SRAM_LIBS) $(
 
 # SRAM hold paths at ff (macro inputs, and read data to its registers) with
 # the clock gates on each macro clock pin's path, against the sign-off's
-# worst hold slack, one corner in the session. Release 2.2 clocks each of
-# its 18 SRAM ports through a gate of its own; the other releases gate none.
+# worst hold slack, one corner in the session. Releases 2.2 and 2.2.1 clock
+# each of their 18 SRAM ports through a gate of its own; the other releases
+# gate none.
 RISK_HOLD_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_ff.spef
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(filter lp coh,$(DERIVATIVE)),)
 RISK_GATED_MACRO_CLOCKS ?= 18
 else
 RISK_GATED_MACRO_CLOCKS ?= 0
