@@ -78,3 +78,5 @@ coh-check-floorplan: coh-src taps4-floorplan
 
 coh-check-floorplan-faults: coh-src
 	+$(COH_MAKE) check-floorplan-faults PLACED_DEF=$(COH_DIR)/layout/6_final.def
+
+-include coh_checks.mk
