@@ -291,12 +291,14 @@ short-pulse or long-pulse error. Note that a source sending more than N pulses
 gets the extra pulses discarded without an error, because the block has already
 closed.
 
-A PRF or beam change is legal only at index 0. A PRF B block is paired with the
-PRF A result when the last PRF A block completed normally and had the same
-beam. The start of any PRF A block clears that result, and its normal end sets
-it again. An unpaired PRF B block still runs its passes, but all its gates are
-invalid (velocity 0x8000). Two PRF B blocks after one PRF A block of the same
-beam are both paired with it.
+A PRF or beam change is legal only at index 0. A PRF B block is paired, at its
+start, with the PRF A result when the last PRF A block completed normally and
+had the same beam. The start of any PRF A block clears that result, and its
+normal end sets it again. An unpaired PRF B block still runs its passes, but all
+its gates are invalid (velocity 0x8000). Two PRF B blocks after one PRF A block
+of the same beam are both paired with it. In a paired block a gate is valid only
+when both its PRF A and its PRF B gates are valid, each judged with the
+parameter set of its own block.
 
 Back-pressure
 -------------
@@ -306,10 +308,12 @@ a pulse boundary while a dwell-end pass is owed. A pulse boundary is any cycle
 in which no pulse is in progress or the current pulse has all 256 gates. A pass
 is owed from the last gate of a PRF B block until its dwell-end pass starts, and
 ``smp_ready`` is held low during that time only while the dwell-end or F-factor
-unit is busy. Inside a pulse ``smp_ready`` does not fall, so a source may send
-each pulse as one burst once its first gate is accepted. With the source always
-valid and ``alert_ready`` high, ``smp_ready`` stays high and each pulse takes
-256 cycles.
+unit is busy. It is also low for one cycle as the owed pass starts, if that
+cycle is a pulse boundary, because the dwell-end unit is then busy with that
+pass. Inside a pulse ``smp_ready`` does not fall, so a source may send each
+pulse as one burst once its first gate is accepted. With the source always valid
+and ``alert_ready`` high, ``smp_ready`` stays high and each pulse takes 256
+cycles.
 
 Reflectivity bus
 ================
@@ -327,9 +331,11 @@ Alert stream
 
 After each PRF B dwell-end pass, the F-factor unit runs one pass and sends its
 words in this order: one header word, then one F word for each window position
-j = 0, 1, ..., 256 - W, then one sector word with ``alert_last = 1``. W is the
-window length (4, 8 or 16 gates), so a pass sends 255, 251 or 243 words. A pass
-always runs, also when its words are all invalid.
+j = 0, 1, ..., 255 - W, then one sector word with ``alert_last = 1``. W is the
+window length (4, 8 or 16 gates), so a pass sends 254, 250 or 242 words. The
+range gradient of gate g is v(g+1) - v(g), so gate 255 has none, and window j
+takes the gradients of gates j to j + W - 1. A pass always runs, also when its
+words are all invalid.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -391,13 +397,16 @@ always runs, also when its words are all invalid.
    * - other
      - 0
 
-The tracker updates the pass's sector once, after the F words, and only when
-all_ok is set. A pass with at least one hazard word is a hit. For an idle sector
-(alert bit 0), a hit increments the counter, and when the count reaches
-``raise_count`` the alert bit is set and the counter cleared. A miss clears the
-counter. For an alerting sector, a miss increments the counter, and when it
-reaches ``clear_count`` the alert bit is cleared along with the counter. A hit
-clears the counter. The counts are those of the pass's parameter set.
+The tracker updates the pass's sector once per pass, when its last F word has
+been computed, and only when all_ok is set. Up to twelve F words of the pass may
+then still wait to be sent. A pass with at least one hazard word is a hit. For
+an idle sector (alert bit 0), a hit increments the counter, and when the count
+reaches or passes ``raise_count`` the alert bit is set and the counter cleared.
+A miss clears the counter. For an alerting sector, a miss increments the
+counter, and when it reaches or passes ``clear_count`` the alert bit is cleared
+along with the counter. A hit clears the counter. The counts are those of the
+pass's parameter set, so after a set switch a counter can already stand at or
+above them.
 
 ``alert_valid`` is low while the core is in reset. Once a word is offered it
 stays offered, unchanged, until it is taken. Back-pressure on ``alert_ready``
@@ -431,9 +440,11 @@ A read that ends with an error returns 0.
    a window code of 3, ``min_beams`` outside 1 to 4, or a ``raise_count`` or
    ``clear_count`` of 0.
 #. The APB side sees the core in reset. Such an access ends with an error in its
-   first access cycle, without wait states. An access that is waiting when
-   ``rst_n`` is asserted ends with an error unless its acknowledge has already
-   arrived.
+   first access cycle, without wait states. The bridge sees an assertion of
+   ``rst_n`` two ``pclk`` edges late, so an access whose setup phase ends at one
+   of those two edges ends with an error after wait states. An access that is
+   waiting when ``rst_n`` is asserted ends with an error unless its acknowledge
+   has already arrived.
 
 Bits not listed in a register read as 0, and writes to them are ignored.
 
@@ -533,7 +544,8 @@ These registers are not banked.
    * - 15:8
      - a_beam
      - 0
-     - beam of that PRF A block
+     - beam of the last PRF A block that completed normally, meaningful only
+       while a_ok = 1
    * - 19:16
      - slot valid
      - 0
@@ -730,7 +742,8 @@ sets switch only on COMMIT.
      - ``dep[2k]``, ``dep[2k+1]``
      - 15:0, 31:16
      - 0x8000 each
-     - depression correction at gate 32k and 32k + 16, Q1.15, k = 0 to 7
+     - depression correction at gate 32k and 32k + 16, Q1.15, k = 0 to 7.
+       Gates 240 to 255 take ``dep[15]``.
    * - 0x200 + 4k
      - ``bias[4k+i]``
      - 8i+7:8i
@@ -833,6 +846,9 @@ has ended. A read of ID then returns 0x43505753 with ``pslverr = 0``.
 
 Requests that meet
 ==================
+
+A read samples its register, and a write acts, at the same ``clk`` edge of its
+handshake.
 
 .. list-table::
    :header-rows: 1

@@ -148,10 +148,11 @@ Notch and pulse pair
 --------------------
 
 ``notch_filter`` computes ``y(n) = sum tap[k] x(n-k)`` for k = 0 to
-``NOTCH_TAPS - 1``, on I and Q separately, with Q1.15 taps. The history of the
-last ``NOTCH_TAPS - 1`` pulses is in as many memories. Pulse n overwrites memory
-``n mod (NOTCH_TAPS - 1)``, which held the oldest sample, after reading it. The
-read data is not rotated between memories. The taps are rotated instead, so
+``NOTCH_TAPS - 1``, on I and Q separately, with Q1.15 taps, and rounds and
+saturates y(n) to 16 bits. The history of the last ``NOTCH_TAPS - 1`` pulses is
+in as many memories. Pulse n overwrites memory ``n mod (NOTCH_TAPS - 1)``, which
+held the oldest sample, after reading it. The read data is not rotated between
+memories. The taps are rotated instead, so
 memory m is weighted by ``tap[(n - m) mod (NOTCH_TAPS - 1)]``, with 0 standing
 for ``NOTCH_TAPS - 1``. y(n) is written to ``u_prev`` and leaves together with
 y(n-1) read from it. The reset taps (16384, -16384) form a two-pulse canceller.
@@ -176,9 +177,12 @@ gate is valid when R0 reaches ``pmin`` and the magnitude reaches ``coh_k``
 times the normalized R0.
 
 A PRF A pass stores the phase and validity of each gate in ``u_prfa``. A PRF B
-pass reads them back, forms the PRF B velocity and the extended estimate from
-the phase difference, and picks the fold number k (-4 to 3) that brings the PRF
-B velocity closest to the extended one. The result goes into the beam's slot of
+pass reads them back and forms the PRF B velocity v_B and, from the phase
+difference, the extended estimate v_ext. The fold number
+``k = round((v_ext - v_B) x unfold_recip / 2^16)``, with halves rounded up, is
+limited to -4 to 3, and the velocity is ``v_B + 2 k vnyq_b``. A valid gate with
+R1 = 0 (with ``coh_k`` = 0, or with R0 = 0 and ``pmin`` = 0) has no defined
+phase, and its velocity is free. The result goes into the beam's slot of
 ``u_vmap``. When the last gate is written, the slot's valid bit and beam index
 are set and the F-factor pass starts.
 
@@ -192,14 +196,16 @@ beams, sums the averages over a sliding window of 4, 8 or 16 gates and scales
 the sum by ground speed. A window's F-factor is valid only when the four slots
 hold four adjacent beams and each gate of the window has enough valid beams
 (``min_beams``). A gate is read only when its output word has a reserved place
-in the ``alert_out`` queue, so the arithmetic does not stop in mid-pipeline.
+in the eight-word queue of ``ffactor``, which feeds the four-word FIFO of
+``alert_out``, so the arithmetic does not stop in mid-pipeline.
 
-At the end of the pass ``alert_tracker`` updates the sector of the new beam
-(``beam[5:3]``) once, with hysteresis set by ``raise_count`` and
-``clear_count``, and the sector word carries the new state. From release 1.1
-the tracker also gives a raise strobe for each sector in the cycle whose edge
-sets its alert bit from 0 to 1, and the register file keeps it in the sticky
-RAISED field of ALERTS (see `Release 1.1: sector alert history`_).
+When the last F word of the pass has been computed, ``alert_tracker`` updates
+the sector of the new beam (``beam[5:3]``) once, with hysteresis set by
+``raise_count`` and ``clear_count``, and the sector word carries the new
+state. From release 1.1 the tracker also gives a raise strobe for each sector
+in the cycle whose edge sets its alert bit from 0 to 1, and the register file
+keeps it in the sticky RAISED field of ALERTS (see `Release 1.1: sector alert
+history`_).
 
 Unit latencies
 --------------
@@ -413,10 +419,12 @@ The hazards and how the design keeps clear of them:
 #. A PRF B pass that waits would break the margin of hazard 2 if the next block
    kept coming. ``stream_in`` therefore holds ``smp_ready`` low at the next
    pulse boundary while a PRF B pass is owed and the dwell-end or F-factor unit
-   is busy. This is the only back-pressure on the sample stream. It acts only
-   when ``alert_ready`` has held back the F-factor pass of the previous dwell
-   until the end of the current one, because that pass normally ends long
-   before.
+   is busy. This is the only back-pressure on the sample stream. The hold also
+   covers one cycle as the owed pass starts, if that cycle is a pulse boundary,
+   because the dwell-end unit is then busy with that pass. Apart from that
+   cycle, it acts only when ``alert_ready`` has held back the F-factor
+   pass of the previous dwell until the end of the current one, because that
+   pass normally ends long before.
 
 Resets
 ======
