@@ -239,19 +239,20 @@ check-floorplan-faults:
 -include lp.mk
 -include coh.mk
 
-# The hand-off sets of releases 1.1, 2.0, 2.1 and 2.2 beside that of 1.0,
-# from the first make
+# The hand-off sets of releases 1.1, 2.0, 2.1, 2.2 and 2.2.1 beside that of
+# 1.0, from the first make
 ifndef LAYOUT_FROZEN
 ifndef DERIVATIVE
-views: eco-views taps4-views any-views lp-views
+views: eco-views taps4-views any-views lp-views coh-views
 endif
 endif
 
 # Sign-off: the whole layout and its views from the committed sources, then
 # the sign-off command and the project's own checks, for release 1.0, for
 # release 1.1, the ECO on the 1.0 layout, for release 2.0, the four-tap
-# derivative, for release 2.1, the metal-only change on the 2.0 layout, and
-# for release 2.2, the four-tap block with clock gating, a layout of its own.
+# derivative, for release 2.1, the metal-only change on the 2.0 layout, for
+# release 2.2, the four-tap block with clock gating, and for release 2.2.1,
+# 2.2 with the coherence test mended, each a layout of its own.
 # The configurations name files
 # under build/, so this runs with the default BUILD. The own checks run
 # beside the sign-off command, and those that read its reports after it.
@@ -275,26 +276,38 @@ for check in $(5); do \
 done
 endef
 
-# The releases run in two streams, with at most one four-tap sign-off in
-# its timing checks at a time. In turn they took about four hours. Two
-# streams that ran 2.2 beside 2.0 and 1.0 ran out of memory at commit
-# 25f0966: a four-tap sign-off with its own checks peaks near 22 GB in its
-# first 16 minutes and holds about 13 GB after it, and three at once took
-# the machine's 47 GB.
+# The releases run in two streams. Two streams that ran 2.2 beside 2.0 and
+# 1.0 ran out of memory at commit 25f0966: a four-tap sign-off with its own
+# checks peaks near 22 GB in its first 16 minutes and holds about 13 GB
+# after it, and three at once took the machine's 47 GB. So each four-tap
+# sign-off holds a lock for its whole run, and at most one three-tap and one
+# four-tap sign-off run at a time.
 #   stream 1: builds 1.0 and 1.1; signs off 1.0 and 1.1; builds 2.2, once
 #             stream 2 has built the 2.0 floorplan that it reads; signs
 #             off 2.2
-#   stream 2: builds 2.0 and 2.1; signs off 2.0 and 2.1
+#   stream 2: builds 2.0 and 2.1; signs off 2.0 and 2.1; builds 2.2.1, once
+#             stream 1 has built the 2.2 copy and layout that it reads;
+#             signs off 2.2.1
 # Each stream's builds stay in folders of their own, and the streams'
 # logs are printed once both have ended.
 SIGNOFF_STREAM_DIR = $(BUILD)/signoff/streams
 SIGNOFF_STREAM_2_BUILT = $(SIGNOFF_STREAM_DIR)/stream_2.built
 SIGNOFF_STREAM_2_FAILED = $(SIGNOFF_STREAM_DIR)/stream_2.failed
+SIGNOFF_LP_BUILT = $(SIGNOFF_STREAM_DIR)/lp.built
+SIGNOFF_LP_FAILED = $(SIGNOFF_STREAM_DIR)/lp.failed
+FOUR_TAP_LOCK = $(SIGNOFF_STREAM_DIR)/four_tap.lock
 
-.PHONY: signoff signoff-build-1 signoff-build-2 signoff-build-lp signoff-stream-1 signoff-stream-2
+# $(call four_tap_release,...): signoff_release with the four-tap lock held
+define four_tap_release
+exec 9> $(FOUR_TAP_LOCK); flock 9; \
+$(call signoff_release,$(1),$(2),$(3),$(4),$(5)); \
+flock -u 9
+endef
+
+.PHONY: signoff signoff-build-1 signoff-build-2 signoff-build-lp signoff-build-coh signoff-stream-1 signoff-stream-2
 signoff:
 	@mkdir -p $(SIGNOFF_STREAM_DIR)
-	@rm -f $(SIGNOFF_STREAM_2_BUILT) $(SIGNOFF_STREAM_2_FAILED)
+	@rm -f $(SIGNOFF_STREAM_2_BUILT) $(SIGNOFF_STREAM_2_FAILED) $(SIGNOFF_LP_BUILT) $(SIGNOFF_LP_FAILED)
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-stream-1 > $(SIGNOFF_STREAM_DIR)/stream_1.log 2>&1 & stream_1=$$!; \
 	$(MAKE) --no-print-directory signoff-stream-2 > $(SIGNOFF_STREAM_DIR)/stream_2.log 2>&1 & stream_2=$$!; \
@@ -306,6 +319,16 @@ signoff:
 signoff-build-1: layout $(HANDOFF_FILES) $(HANDOFF_DIR)/manifest.sha256 eco-layout eco-views
 signoff-build-2: taps4-layout taps4-views taps4-src any-layout any-views any-src
 signoff-build-lp: lp-layout lp-views lp-src
+signoff-build-coh: coh-layout coh-views coh-src
+
+# Release 2.2.1 alone, with the 2.2 layout that its frozen table reads
+.PHONY: signoff-coh
+signoff-coh:
+	@failed=0; \
+	if $(MAKE) --no-print-directory lp-layout signoff-build-coh; then \
+	    $(call signoff_release,signoff/crocoite_pws_4tap_coh.toml,$(COH_SIGNOFF_OUT),$(COH_SIGNOFF_LOG),$(COH_OWN_CHECKS),$(COH_OWN_CHECKS_AFTER)); \
+	else echo "signoff: the 2.2.1 build failed"; failed=1; fi; \
+	exit $$failed
 
 signoff-stream-1:
 	@failed=0; \
@@ -315,19 +338,26 @@ signoff-stream-1:
 	else echo "signoff: the 1.0 and 1.1 builds failed"; failed=1; fi; \
 	while [[ ! -e $(SIGNOFF_STREAM_2_BUILT) && ! -e $(SIGNOFF_STREAM_2_FAILED) ]]; do sleep 20; done; \
 	if [[ -e $(SIGNOFF_STREAM_2_FAILED) ]]; then \
-	    echo "signoff: 2.2 not built, since the 2.0 and 2.1 builds failed"; failed=1; \
+	    echo "signoff: 2.2 not built, since the 2.0 and 2.1 builds failed"; failed=1; touch $(SIGNOFF_LP_FAILED); \
 	elif $(MAKE) --no-print-directory signoff-build-lp; then \
-	    $(call signoff_release,signoff/crocoite_pws_4tap_lp.toml,$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG),$(LP_OWN_CHECKS),$(LP_OWN_CHECKS_AFTER)); \
-	else echo "signoff: the 2.2 build failed"; failed=1; fi; \
+	    touch $(SIGNOFF_LP_BUILT); \
+	    $(call four_tap_release,signoff/crocoite_pws_4tap_lp.toml,$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG),$(LP_OWN_CHECKS),$(LP_OWN_CHECKS_AFTER)); \
+	else echo "signoff: the 2.2 build failed"; failed=1; touch $(SIGNOFF_LP_FAILED); fi; \
 	exit $$failed
 
 signoff-stream-2:
 	@failed=0; \
 	if $(MAKE) --no-print-directory signoff-build-2; then \
 	    touch $(SIGNOFF_STREAM_2_BUILT); \
-	    $(call signoff_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
-	    $(call signoff_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
+	    $(call four_tap_release,signoff/crocoite_pws_4tap.toml,$(TAPS4_SIGNOFF_OUT),$(TAPS4_SIGNOFF_LOG),$(TAPS4_OWN_CHECKS),$(TAPS4_OWN_CHECKS_AFTER)); \
+	    $(call four_tap_release,signoff/crocoite_pws_4tap_eco.toml,$(ANY_SIGNOFF_OUT),$(ANY_SIGNOFF_LOG),$(ANY_OWN_CHECKS),$(ANY_OWN_CHECKS_AFTER)); \
 	else echo "signoff: the 2.0 and 2.1 builds failed"; touch $(SIGNOFF_STREAM_2_FAILED); failed=1; fi; \
+	while [[ ! -e $(SIGNOFF_LP_BUILT) && ! -e $(SIGNOFF_LP_FAILED) ]]; do sleep 20; done; \
+	if [[ -e $(SIGNOFF_LP_FAILED) ]]; then \
+	    echo "signoff: 2.2.1 not built, since the 2.2 build failed"; failed=1; \
+	elif $(MAKE) --no-print-directory signoff-build-coh; then \
+	    $(call four_tap_release,signoff/crocoite_pws_4tap_coh.toml,$(COH_SIGNOFF_OUT),$(COH_SIGNOFF_LOG),$(COH_OWN_CHECKS),$(COH_OWN_CHECKS_AFTER)); \
+	else echo "signoff: the 2.2.1 build failed"; failed=1; fi; \
 	exit $$failed
 
 clean:
