@@ -27,13 +27,15 @@ SIGNOFF_4TAP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_4TAP_CONF
 SIGNOFF_ANY_CONFIG = signoff/crocoite_pws_4tap_eco.toml
 SIGNOFF_ANY_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_ANY_CONFIG) -D any=$(ANY_DIR) -j $(CI_CORES)
 
-# Release 2.2: the description and bench of its patched copy, and its flow
-# through the stitched scan chains, in the second make in its own folder
-SIGNOFF_LP_CONFIG = signoff/crocoite_pws_4tap_lp.toml
-SIGNOFF_LP_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_LP_CONFIG) -D lp=$(LP_DIR) -j $(CI_CORES)
+# Release 2.2.1, which supersedes 2.2 and is built on its patches: the
+# sign-off's checks of its patched copy, and its flow through the stitched
+# scan chains with the equivalence proof, in the second make in its own folder
+SIGNOFF_COH_CONFIG = signoff/crocoite_pws_4tap_coh.toml
+SIGNOFF_COH_RUN = env -u FLOW_MODE_PINS_FREE $(SIGNOFF) run $(SIGNOFF_COH_CONFIG) -D coh=$(COH_DIR) -j $(CI_CORES)
 
 EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
+EARLY_COH_DEF = $(COH_DIR)/layout/3_2_scan_stitch.def
 
 # The steps run in three lanes side by side, each lane in turn, after the
 # patched copies of the sources that several lanes read. In turn, the steps
@@ -42,13 +44,13 @@ EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 # the other two hold the sign-off's checks of the sources, at CI_CORES
 # threads each. The lanes are balanced by the steps' times in turn.
 CI_BEFORE = ci-sources
-CI_LANE_1 = ci-signoff-eco ci-kit-cells ci-signoff-4tap ci-signoff-lp
+CI_LANE_1 = ci-signoff-eco ci-kit-cells ci-signoff-4tap ci-signoff-coh
 CI_LANE_2 = ci-signoff ci-python ci-signoff-any
-CI_LANE_3 = ci-flow equiv ci-early check-floorplan ci-flow-4tap ci-early-4tap ci-flow-lp
+CI_LANE_3 = ci-flow equiv ci-early check-floorplan ci-flow-4tap ci-early-4tap ci-flow-coh ci-equiv-coh ci-early-coh
 CI_STEPS = $(CI_BEFORE) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci ci-sources ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap \
-    ci-early-4tap ci-signoff-any ci-signoff-lp ci-flow-lp
+    ci-early-4tap ci-signoff-any ci-signoff-coh ci-flow-coh ci-equiv-coh ci-early-coh
 
 # Every step runs, even after a failure, and the run fails if any step did.
 # build/ci/steps.tsv keeps each step's result, wall time and lane, and
@@ -57,8 +59,8 @@ ci:
 	@bash scripts/ci_lanes.sh $(CI_DIR) "$(MAKE)" --before "$(CI_BEFORE)" \
 	    "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
 
-# The patched copies of releases 1.1, 2.0, 2.1 and 2.2
-ci-sources: eco-src taps4-src any-src lp-src
+# The patched copies of releases 1.1, 2.0, 2.1 and 2.2.1
+ci-sources: eco-src taps4-src any-src coh-src
 
 # The model of release 1.1 is tested in the patched copy, in a run of its own
 # because its test files have the 1.0 names.
@@ -94,15 +96,24 @@ ci-flow-4tap: taps4-ci-flow
 ci-early-4tap: taps4-design ci-flow-4tap
 	$(SIGNOFF_4TAP_RUN) --early $(EARLY_4TAP_DEF) --out $(BUILD)/signoff/early_4tap
 
-# The model of 2.2 is that of 2.1, which ci-signoff-any tests, so only the
-# sign-off's checks of the copy's description and bench run here
-ci-signoff-lp: lp-src
-	$(SIGNOFF_LP_RUN) --only lock,design,bench --out $(BUILD)/signoff/ci_lp
+# The model of 2.2.1 carries R0 unclipped, so its tests run in its copy
+# before the sign-off's checks of the copy
+ci-signoff-coh: coh-src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(COH_SRC)/model
+	$(SIGNOFF_COH_RUN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_coh
 
 # Synthesis with its clock gates through the stitched scan chains, the flow
 # checks and the floorplan check, which holds every gate's test enable to
 # scan_en
-ci-flow-lp: lp-ci-flow
+ci-flow-coh: coh-ci-flow
+
+# The synthesis of the stages for the proof must add the same gates as the
+# flow's, so the proof runs in the second make with the release's settings.
+ci-equiv-coh: coh-design
+	+$(COH_MAKE) equiv
+
+ci-early-coh: coh-design ci-flow-coh
+	$(SIGNOFF_COH_RUN) --early $(EARLY_COH_DEF) --out $(BUILD)/signoff/early_coh
 
 # Netlist of the stitched layout, for the equivalence check
 $(LAYOUT_DIR)/3_2_scan_stitch.v: $(LAYOUT_DIR)/3_2_scan_stitch.odb
