@@ -37,16 +37,18 @@ EARLY_DEF = $(LAYOUT_DIR)/3_2_scan_stitch.def
 EARLY_4TAP_DEF = $(TAPS4_DIR)/layout/3_2_scan_stitch.def
 EARLY_COH_DEF = $(COH_DIR)/layout/3_2_scan_stitch.def
 
-# The steps run in three lanes side by side, each lane in turn, after the
-# patched copies of the sources that several lanes read. In turn, the steps
-# took 1,918 s at commit f2713d5, over the 25 minutes that CI may take. The
-# flows and the checks of their layouts share folders and stay in one lane;
-# the other two hold the sign-off's checks of the sources, at CI_CORES
-# threads each. The lanes are balanced by the steps' times in turn.
+# The steps run in three lanes side by side, the steps of a lane in turn,
+# after the patched copies of the sources that several lanes read. A flow and
+# the checks of its layout share a folder and stay in one lane, and the 2.2.1
+# flow follows that of 2.0, whose floorplan it reads. The two sign-off runs
+# with mutants of 1.0 and 1.1 share a lane, and that of 2.2.1 follows the 1.0
+# flow. In turn the 17 steps took 1,550 s, and each lane took 490 to 530 s
+# with a whole sign-off running beside them.
 CI_BEFORE = ci-sources
-CI_LANE_1 = ci-signoff-eco ci-kit-cells ci-signoff-4tap ci-signoff-coh
-CI_LANE_2 = ci-signoff ci-python ci-signoff-any
-CI_LANE_3 = ci-flow equiv ci-early check-floorplan ci-flow-4tap ci-early-4tap ci-flow-coh ci-equiv-coh ci-early-coh
+CI_LANE_1 = ci-flow equiv ci-early check-floorplan ci-signoff-coh
+CI_LANE_2 = ci-signoff ci-signoff-eco
+CI_LANE_3 = ci-flow-4tap ci-early-4tap ci-flow-coh ci-equiv-coh ci-early-coh ci-kit-cells ci-python ci-signoff-4tap \
+    ci-signoff-any
 CI_STEPS = $(CI_BEFORE) $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
 
 .PHONY: ci ci-sources ci-python ci-kit-cells ci-signoff ci-signoff-eco ci-early ci-signoff-4tap ci-flow-4tap \
