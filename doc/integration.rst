@@ -702,6 +702,50 @@ limit (0.259 ns at ss against 0.5 ns, from 0.186 ns in 2.1). A clock team sees o
 the block; the insertion delay at the pins is in the hand-off views
 (build/lp/handoff) as for the earlier releases.
 
+Release 2.2.1
+=============
+
+Release 2.2.1 is release 2.2 with its coherence test mended, and is a
+drop-in for it: the same ports, pin shapes, pin order and outline (held by
+the sign-off's frozen table against the 2.2 layout), the same macro
+places, clocks, modes, constraints and gated clocks as described above.
+Software sees one difference. A gate whose magnitude of R1 is below
+``coh_k`` times its normalized R0 is now invalid whatever the two values,
+where 2.2 could judge such gates valid when ``coh_k`` was below 2,385
+(interface specification, parameter registers; plan, Dwell end). With
+``coh_k`` at 2,385 or more both releases give the same words.
+
+It is a new layout from synthesis to GDS with the settings of 2.2, so its
+cells, clock tree and spare groups are new, and a later metal-only fix
+draws on its own spare table. The whole sign-off of 2.2.1 (runs/coh.rst)
+gives these figures against those of 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.2
+     - 2.2.1
+   * - Power in the workload at tt
+     - 106.96 mW
+     - 108.14 mW
+   * - Setup at ss, hold at ff
+     - +0.648 ns, +0.145 ns
+     - +0.603 ns, +0.150 ns
+   * - Port skew at ss
+     - 0.259 ns
+     - 0.209 ns
+   * - Clock gates
+     - 142
+     - 138
+   * - Placed cells
+     - 61,980
+     - 63,894
+
+``make views`` builds its hand-off set into ``build/coh/handoff``, with
+the same files as the 2.2 set and a manifest of its own, and its IHP
+reference netlist is synthesized from the patched RTL.
+
 What the chip must provide
 ==========================
 

@@ -436,3 +436,12 @@ first column.
      - 0
      - 0 (sign-off)
      - 61,980 placed, 47.6% (2.2)
+   * - `release 2.2.1 <coh.rst>`_, whole sign-off with its own checks, alone
+     - 86d049d
+     - GDS; SIGNOFF PASS, 108.14 mW in the workload; every own check passed, 7 faults rejected
+     - +0.603
+     - 0
+     - +0.150
+     - 0
+     - 0 (sign-off)
+     - 63,894 placed, 47.8%

@@ -31,6 +31,22 @@ crocoite_pws_4tap,setup_slack_ns,0.623151
 crocoite_pws_4tap,synth_cells,53282
 crocoite_pws_4tap,timed_endpoints,54026
 crocoite_pws_4tap,wire_length_um,3.19973e+06
+crocoite_pws_4tap_coh,bench_cycles,77916
+crocoite_pws_4tap_coh,bench_pulse_cycles,256
+crocoite_pws_4tap_coh,bench_refl_latency,2
+crocoite_pws_4tap_coh,cell_area_um2,752485
+crocoite_pws_4tap_coh,core_area_um2,5.48954e+06
+crocoite_pws_4tap_coh,die_area_um2,5.59116e+06
+crocoite_pws_4tap_coh,excepted_endpoints,178
+crocoite_pws_4tap_coh,exceptions,12
+crocoite_pws_4tap_coh,hold_slack_ns,0.150136
+crocoite_pws_4tap_coh,max_delays_ns,12.5
+crocoite_pws_4tap_coh,period_ns,12.5
+crocoite_pws_4tap_coh,power_mw,108.142
+crocoite_pws_4tap_coh,setup_slack_ns,0.602906
+crocoite_pws_4tap_coh,synth_cells,54526
+crocoite_pws_4tap_coh,timed_endpoints,55122
+crocoite_pws_4tap_coh,wire_length_um,3.31338e+06
 crocoite_pws_4tap_eco,bench_cycles,77916
 crocoite_pws_4tap_eco,bench_pulse_cycles,256
 crocoite_pws_4tap_eco,bench_refl_latency,2

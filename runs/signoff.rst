@@ -1,6 +1,29 @@
 Whole sign-off from a clean build
 =================================
 
+Release 2.2.1 alone, commit 86d049d
+-----------------------------------
+
+``make signoff-coh SIGNOFF_FLAGS=--record`` at commit 86d049d built the
+2.2 and 2.2.1 layouts and the 2.2.1 hand-off set, then ran the 2.2.1
+sign-off with its own checks beside it and after it, from 10:36 to 11:12
+(36 minutes, memory in use at most 21.5 GB with a CI run beside it). It wrote the first rows of
+``crocoite_pws_4tap_coh`` in runs/signoff.csv, so its record check had
+nothing to compare.
+
+* Release 2.2.1: SIGNOFF PASS crocoite_pws_4tap_coh, 30 passed (goals 6
+  of 6): ``power_mw`` 108.14 mW against at most 131, setup +0.603 ns at
+  ss, hold +0.150 ns at ff, 55,122 timed endpoints, 178 excepted, 54,526
+  synthesized cells; ports, pins, pin order and outline frozen against the
+  2.2 layout.
+
+Every own check passed (make returned 0, no ``signoff: ... failed`` line),
+and all seven fault targets were rejected, ``coh-bench-fault`` among them
+(runs/coh.rst). The 2.2 final DEF built in the same tree is byte-equal to
+that of its release run (7dedead851a7...). The release run of every level
+has not run on this tree.
+
+
 Releases 1.0 to 2.2, commit cc1ca59 (release run of 2.2)
 --------------------------------------------------------
 
