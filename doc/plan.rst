@@ -171,9 +171,7 @@ R1 by the common count of redundant sign bits of its two parts, keeps 20 bits,
 and applies the same shift to R0, which keeps 36 bits and saturates there.
 The magnitude stays below 2^21 (at most 1,220,999), so a normalized R0 of
 2^36 or more fails the coherence test for every nonzero ``coh_k`` and the
-saturation changes no decision. Releases 1.0 to 2.2 clip the normalized R0
-to 24 bits, which lets incoherent gates pass when ``coh_k`` is below about
-2,385 (see the README's known weaknesses). ``cordic_vector`` then drives the imaginary
+saturation changes no decision. ``cordic_vector`` then drives the imaginary
 part to zero in sixteen unrolled iterations and returns the phase and the
 magnitude times the CORDIC gain. Its initialisation step negates a vector in
 the left half-plane and starts the phase at half a cycle, as in the
