@@ -201,3 +201,71 @@ power22-faults: $(POWER22_ACTIVITY_DIR)/activity.json $(POWER_COMPARE_INPUTS)
 	      --expect '^FAIL power compare: .* has no estimate for Gate on each SRAM port' -- \
 	      $(call power_compare,$(POWER22_FAULT_DIR)/estimates.rst,$(POWER22_FAULT_DIR)/compare); \
 	} 2>&1 | tee $(POWER_DIR)/faults22.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Release 2.2.1: the workload power by unit and class and the power at rest,
+# measured as for 2.2 on the same idle window. Its layout and sign-off power
+# run are read from POWER_COH_DIR, which must be a build of this tree's coh/
+# patches, as its own build/coh is.
+POWER_COH_DIR ?= $(BUILD)/coh
+POWER221_OUT ?= $(POWER_COH_DIR)/signoff/$(DESIGN)
+POWER221_NETLIST = $(POWER_COH_DIR)/layout/6_final.v
+POWER221_CONFIG = signoff/crocoite_pws_4tap_coh.toml
+POWER_COH_SRC = $(POWER_COH_DIR)/src
+
+.PHONY: power221 power221-table power221-activity power221-idle power221-faults
+
+power221: power221-table power221-activity power221-idle power221-faults
+
+$(POWER_DIR)/power221.rst: $(POWER221_OUT)/power/instances.tsv $(POWER221_OUT)/report.json $(POWER221_NETLIST) \
+    scripts/power_table.py scripts/unit_cells.py $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	$(call power_table,$(POWER221_OUT),$(POWER221_CONFIG),$(POWER_DIR)/power221,Release 2.2.1 in the workload at tt (mW),$(POWER221_NETLIST)) \
+	    2>&1 | tee $(POWER_DIR)/power221.txt; test $${PIPESTATUS[0]} -eq 0
+
+power221-table: $(POWER_DIR)/power221.rst
+
+# The workload run of the 2.2.1 sources, dumped, to show the window idle
+POWER221_ACTIVITY_DIR = $(POWER_DIR)/activity221
+
+$(POWER221_ACTIVITY_DIR)/activity.json: $(POWER_COH_DIR)/design.json $(POWER_COH_SRC)/.cases $(POWER221_NETLIST) \
+    scripts/activity.py scripts/power_table.py $(SRAM_LIBS)
+	@mkdir -p $(@D)
+	python3 scripts/activity.py --design $(POWER_COH_DIR)/design.json --sim '$(call SIM_DUMP_RUN,tb_crocoite)' \
+	    --define $(KIT_DEFINES) --source $(KIT_MODELS) $(SRAM_MACROS:%=$(POWER_COH_SRC)/tb/models/%.v) \
+	    $(patsubst rtl/%,$(POWER_COH_SRC)/rtl/%,$(RTL_SOURCES)) $(POWER_COH_SRC)/tb/tb_crocoite.sv \
+	    --cases $(POWER_COH_SRC)/tests/cases --netlist $(POWER221_NETLIST) --liberty $(POWER_LIBERTY) \
+	    --work $(POWER221_ACTIVITY_DIR) 2>&1 | tee $(POWER_DIR)/activity221.txt; test $${PIPESTATUS[0]} -eq 0
+
+power221-activity: $(POWER221_ACTIVITY_DIR)/activity.json
+
+POWER221_IDLE_CONFIG = signoff/crocoite_pws_4tap_coh_idle.toml
+POWER221_IDLE_OUT ?= $(POWER_DIR)/idle221
+
+$(POWER_DIR)/idle221_window.txt: $(POWER221_ACTIVITY_DIR)/activity.json $(POWER221_IDLE_CONFIG) scripts/idle_window.py
+	python3 scripts/idle_window.py --activity $< --config $(POWER221_IDLE_CONFIG) 2>&1 | tee $@; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+$(POWER221_IDLE_OUT)/report.json: $(POWER_DIR)/idle221_window.txt $(POWER221_IDLE_CONFIG) $(POWER221_CONFIG) $(POWER221_NETLIST)
+	env -u FLOW_MODE_PINS_FREE signoff run $(POWER221_IDLE_CONFIG) -D coh=$(POWER_COH_DIR) --only power \
+	    --out $(POWER221_IDLE_OUT) -j $(SIGNOFF_JOBS) > $(POWER_DIR)/idle221.log 2>&1; status=$$?; \
+	    cat $(POWER_DIR)/idle221.log; test $$status -eq 0 && grep -q '^SIGNOFF PARTIAL' $(POWER_DIR)/idle221.log
+
+$(POWER_DIR)/idle221.rst: $(POWER221_IDLE_OUT)/report.json scripts/power_table.py $(SRAM_LIBS)
+	$(call power_table,$(POWER221_IDLE_OUT),$(POWER221_IDLE_CONFIG),$(POWER_DIR)/idle221,Release 2.2.1 idle at tt (mW),$(POWER221_NETLIST)) \
+	    2>&1 | tee $(POWER_DIR)/idle221.txt; test $${PIPESTATUS[0]} -eq 0
+
+power221-idle: $(POWER_DIR)/idle221.rst
+
+# The window check must refuse a window in the busy workload of 2.2.1
+POWER221_FAULT_DIR = $(POWER_DIR)/faults221
+
+power221-faults: $(POWER221_ACTIVITY_DIR)/activity.json
+	@mkdir -p $(POWER221_FAULT_DIR)
+	sed -e 's/^from_ns = .*/from_ns = 500000/' -e 's/^to_ns = .*/to_ns = 524636/' $(POWER221_IDLE_CONFIG) \
+	    > $(POWER221_FAULT_DIR)/busy_window.toml
+	if cmp -s $(POWER221_IDLE_CONFIG) $(POWER221_FAULT_DIR)/busy_window.toml; then \
+	    echo "FAIL power window fault: $(POWER221_FAULT_DIR)/busy_window.toml is unchanged"; exit 1; fi
+	$(expect_fail) --name "an idle window in the busy workload" --log $(POWER221_FAULT_DIR)/busy_window.txt \
+	    --expect '^FAIL idle window: 500000 to 524636 ns of test=workload is not inside an idle stretch' -- \
+	    python3 scripts/idle_window.py --activity $(POWER221_ACTIVITY_DIR)/activity.json \
+	    --config $(POWER221_FAULT_DIR)/busy_window.toml 2>&1 | tee $(POWER_DIR)/faults221.txt; test $${PIPESTATUS[0]} -eq 0
