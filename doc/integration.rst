@@ -717,8 +717,9 @@ where 2.2 could judge such gates valid when ``coh_k`` was below 2,385
 
 It is a new layout from synthesis to GDS with the settings of 2.2, so its
 cells, clock tree and spare groups are new, and a later metal-only fix
-draws on its own spare table. The whole sign-off of 2.2.1 (runs/coh.rst)
-gives these figures against those of 2.2:
+draws on its own spare table. Its release run (commit e122689,
+runs/signoff.rst) gives these figures against those of 2.2, the power at
+rest from the idle window of the workload run (runs/power.rst):
 
 .. list-table::
    :header-rows: 1
@@ -729,6 +730,9 @@ gives these figures against those of 2.2:
    * - Power in the workload at tt
      - 106.96 mW
      - 108.14 mW
+   * - Power at rest at tt
+     - 74.11 mW
+     - 75.62 mW
    * - Setup at ss, hold at ff
      - +0.648 ns, +0.145 ns
      - +0.603 ns, +0.150 ns

@@ -445,3 +445,21 @@ first column.
      - 0
      - 0 (sign-off)
      - 63,894 placed, 47.8%
+   * - `release run of e122689 <signoff.rst>`_, six releases in two streams (release run of 2.2.1)
+     - e122689
+     - 1.0, 2.0, 2.1, 2.2 and 2.2.1 SIGNOFF PASS, 1.1 OPEN as released; every own check passed, 31 faults rejected; figures as recorded; 157 minutes
+     - +0.603 (2.2.1)
+     - 0
+     - +0.150 (2.2.1)
+     - 0
+     - 0 (sign-off)
+     - 63,894 placed, 47.8% (2.2.1)
+   * - `power of 2.2.1 <power.rst>`_, workload table and idle window
+     - fe21e48
+     - sign-off power check alone: 75.62 mW at rest, 108.14 mW in the workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -158,7 +158,9 @@ Not checked
   test, and the registers behind the clock gates already keep such a proof
   from closing (LP-3). Function rests on the bench at RTL and gate level,
   the sign-off's rtl and equiv checks and the scan simulation.
-* The power tables by unit and class and the figure at rest were not made
-  for 2.2.1; ``make power power22`` reads the 2.2 configuration.
-* The release run of every level (``make signoff``) has not run on this
-  tree; the figures above come from the sign-off of 2.2.1 alone.
+* The power tables by unit and class and the figure at rest (75.62 mW)
+  are made by ``make power221`` after the sign-off (runs/power.rst);
+  ``make signoff`` does not make them.
+* The figures above come from the sign-off of 2.2.1 alone. The release run
+  of every level, at commit e122689 (runs/signoff.rst), gave the same
+  figures on a byte-equal layout, and 2.2.1 is declared from it.

@@ -1054,3 +1054,100 @@ Not checked
   buffer belongs to the unit that it feeds, and a gate that synthesis
   added belongs to the unit of its flops.
 - Glitch power is left out, as in the sign-off.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 is a new layout with the settings of 2.2, so its power was
+measured again the way that of 2.2 was: ``make power221`` (power.mk) reads
+the sign-off power run of the 2.2.1 build (``build/coh``), dumps the
+workload run of the 2.2.1 sources, checks the idle window in that dump, and
+runs the sign-off's power check alone on signoff/crocoite_pws_4tap_coh_idle.toml,
+which includes the 2.2.1 configuration and adds the [power] window of 2.1
+and 2.2 (948,307 to 972,943 ns). It ran at commit fe21e48 in the clone of the
+release run of commit e122689, on that run's build, after the run had
+ended (356 s). It had run before on the build of the whole 2.2.1 sign-off
+of commit 86d049d, whose final DEF and netlist are byte-equal to those of
+the release run (DEF sha256 573398b787ac...), and both runs gave
+byte-equal tables and activity. ``make signoff`` does not make these
+tables, so a later layout needs ``make power221`` again.
+
+The 2.2.1 dump has the same idle stretch as 2.2 (cycles 75,850 to 77,852,
+948,106 to 973,144 ns, with 1,359 words on the bus), and the window lies
+inside it with 16 cycles to spare at each end. The window check refused a
+window moved into the busy workload (500,000 to 524,636 ns). The idle power
+check passed in 280 s (237 s in the earlier run) with ``power_mw`` = 75.62 mW; each table's sum equals
+the sign-off's ``power_mw`` (108.142 mW and 75.619 mW).
+
+.. list-table:: Power at tt by class, 2.2 and 2.2.1 (mW)
+   :header-rows: 1
+
+   * - Class
+     - Workload 2.2
+     - Workload 2.2.1
+     - Difference
+     - Idle 2.2
+     - Idle 2.2.1
+     - Difference
+   * - Flops
+     - 23.98
+     - 24.08
+     - +0.10
+     - 14.42
+     - 14.44
+     - +0.02
+   * - Clock tree
+     - 13.86
+     - 15.26
+     - +1.40
+     - 11.10
+     - 12.46
+     - +1.36
+   * - Clock gates
+     - 0.40
+     - 0.38
+     - -0.02
+     - 0.33
+     - 0.32
+     - -0.01
+   * - SRAMs
+     - 10.42
+     - 10.42
+     - 0.00
+     - 0.09
+     - 0.09
+     - 0.00
+   * - Logic
+     - 6.30
+     - 6.10
+     - -0.20
+     - 0.00
+     - 0.00
+     - 0.00
+   * - Buffers and rest
+     - 7.00
+     - 6.91
+     - -0.09
+     - 3.17
+     - 3.31
+     - +0.14
+   * - SRAM allowance
+     - 45.00
+     - 45.00
+     - 0.00
+     - 45.00
+     - 45.00
+     - 0.00
+   * - total
+     - 106.96
+     - 108.14
+     - +1.18
+     - 74.11
+     - 75.62
+     - +1.51
+
+Almost all of the difference is the clock tree, which the new layout built
+again (138 clock gates against 142 in 2.2). The flops, gates and SRAMs draw
+what they drew in 2.2. ``build/power/power221.rst`` and
+``build/power/idle221.rst`` have the tables by unit. The tables of 2.2 and
+2.2.1 were not compared unit by unit.

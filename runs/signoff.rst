@@ -1,6 +1,68 @@
 Whole sign-off from a clean build
 =================================
 
+Releases 1.0 to 2.2.1, commit e122689 (release run of 2.2.1)
+------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on an empty build of a fresh clone
+of commit e122689 ran the two streams: 1.0, 1.1 and then 2.2 in one, 2.0,
+2.1 and then 2.2.1 in the other, with the four-tap sign-offs one at a time
+under their lock. It started at 11:59 and returned 0 at 14:36, after 157
+minutes. The 1.0 and 2.0 sign-offs ended at 12:46 and 12:49, 1.1 and 2.1 at
+13:17 and 13:22, 2.2 at 13:57 and 2.2.1 at 14:30, each followed by the
+checks that read its reports. Memory in use peaked at 41.3 GB (sampled
+every 20 s) at 12:57, with the 1.1 and 2.1 sign-offs side by side.
+
+* Release 1.0: SIGNOFF PASS crocoite_pws, 28 passed (goals 5 of 5).
+* Release 1.1: SIGNOFF OPEN crocoite_pws_eco (not signed off), 28 passed,
+  open: goals (``nets_rerouted`` 607 against at most 520, 8 of 9 goals,
+  signoff/pending), as at its release.
+* Release 2.0: SIGNOFF PASS crocoite_pws_4tap, 28 passed (goals 5 of 5).
+* Release 2.1: SIGNOFF PASS crocoite_pws_4tap_eco, 29 passed (goals 10 of
+  10).
+* Release 2.2: SIGNOFF PASS crocoite_pws_4tap_lp, 29 passed (goals 6 of 6).
+* Release 2.2.1: SIGNOFF PASS crocoite_pws_4tap_coh, 29 passed (goals 6
+  of 6): ``power_mw`` 108.14 mW against at most 131, setup +0.603 ns at
+  ss, hold +0.150 ns at ff, 55,122 timed endpoints, 178 excepted, 54,526
+  synthesized cells; ports, pins, pin order and outline frozen against the
+  2.2 layout.
+
+Besides the checks that have no items in these configurations
+(``rebuilt``, ``levels``, ``faults``, and ``frozen`` for 1.0 and 2.0), two
+checks were not applicable in each verdict. ``record``: with
+``--record`` the run wrote its 16 figures a configuration into
+runs/signoff.csv in place of comparing them, and the file it wrote is
+byte-equal to the committed one, so every figure of the six configurations
+came out as recorded. ``lock``: the clone stood outside the project's work
+area, where the sign-off finds no locked limits to compare with. The lock
+check was then run alone in the same clone with the locked limits in reach
+(``signoff run CONFIGURATION --only lock``, each into its own folder), and
+passed for all six configurations (3, 2, 3, 2, 3 and 2 items). No other
+check was left out.
+
+Every own check passed in both streams (make returned 0, no ``signoff:
+... failed`` line), and all 31 fault targets of the six configurations were
+rejected, the seven of 2.2.1 among them (its bench on the 2.2 RTL fails
+``coherent_thencoherence_clip``, 1 of 12 runs). For 2.2.1: scan shift (8
+chains, 3 runs), four-state run (3 cases), IHP timing (worst slack +0.485
+ns at 12.5 ns, recovery +7.392 ns) and gate level (12 of 12), density, the
+start check, hand-off timing and its faults, the risk paths at ss (SRAM
+read +4.288 ns, window 5.446 ns, used 1.158; SRAM input +6.282 ns) and the
+SRAM hold at ff (SRAM input +0.195 ns, SRAM read +6.311 ns), both risk hold
+faults rejected. These are the figures of the sign-off of 2.2.1 alone.
+
+The final DEFs (sha256): 1.0 ``6_final.def`` 65977d838f13..., 2.0
+5d5a3fcceaf9..., 2.2 7dedead851a7... and 2.2.1 573398b787ac..., each
+byte-equal to that of the earlier runs; 1.1 ``eco_final.def``
+8b6ad04b0a43... and 2.1 ``spare_final.def`` 0bed5eefbab5..., which no
+earlier record gives. Release 2.2.1 is declared from this run, commit
+e122689. The layout picture of 2.2.1 (runs/coh_routed_86d049d.png) shows
+the same layout.
+
+Logs of the run (not committed): ``build/signoff/streams/stream_1.log``
+and ``stream_2.log``, and each configuration's log beside its sign-off
+folder.
+
 Release 2.2.1 alone, commit 86d049d
 -----------------------------------
 
